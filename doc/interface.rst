@@ -2,8 +2,8 @@ Mirpur-JD interface
 ===================
 
 This page specifies what is seen at the ports and registers of ``jd_solver``,
-fully enough to verify the block from. Formats inside the block are in the
-specification (``doc/plan.rst``).
+fully enough to verify the block from. Formats inside the block are given in
+the block specification.
 
 Ports
 -----
@@ -71,7 +71,7 @@ last carrier-sector of a subframe, or before any pause in traffic, it sends
 that carrier-sector's field 1 immediately after the preceding carrier-sector's
 field 1.
 
-Record rules (all drops are counted in STATUS):
+Record rules (every dropped record is counted in DROPS):
 
 * Out of reset, or after a malformed record, the input unit drops beats until
   the next ``fe_sop``. A payload beat with ``fe_sop`` low outside a record is
@@ -83,10 +83,14 @@ Record rules (all drops are counted in STATUS):
   carrier-sector in order. Antenna 0 starts a set. Any other response record
   that is not the next antenna of the set in progress is dropped, and breaks
   that set: its bank is not marked complete and its fields are refused.
+* A malformed response record, and an antenna 0 that starts while a set is in
+  progress, also break the set in progress.
 * A field record is taken only for a carrier-sector whose eight responses all
   arrived, field 0 first. Otherwise it is dropped.
-* When a response record starts for a carrier-sector of a lane while that
-  lane's bank for another carrier-sector still lacks a field, the missing
+* Each field of a set is taken once. A second record of a field that was
+  already taken is dropped.
+* When an antenna-0 response record starts for a carrier-sector of a lane
+  while that lane's bank for another carrier-sector still lacks a field, the missing
   field is counted as lost and the bank is released.
 * ``fe_ready`` is 0 while the buffer behind the next beat is full, while the
   core is in reset, and after a core reset until the register port's
@@ -112,7 +116,18 @@ bits      field
 ========  ==========================================================
 
 Within one field the symbols leave code by code, symbol by symbol. Records of
-different lanes interleave in a free order.
+different lanes interleave in a free order, and the fields of one lane leave in
+the order in which the lane solves them.
+
+Pass-through
+------------
+
+The downlink bus passes through exactly two register stages on ``clk``, so
+``dl_east_data`` and ``dl_east_valid`` in cycle ``t + 2`` equal
+``dl_west_data`` and ``dl_west_valid`` in cycle ``t``. There is no handshake,
+and the valid bit travels like the data. The stages are not reset, so the bus
+keeps flowing through either reset. They are scan flops, so in shift mode the
+east outputs carry scan data.
 
 Register port
 -------------
@@ -137,14 +152,110 @@ address  name               type  reset        contents
 0x0034   FIELD_MAX          RO    0            most cycles of one field's solve
 =======  =================  ====  ===========  ================================
 
-Counters saturate. Reads of the status registers (0x0020 to 0x0034) take a
-snapshot from the core.
+DROPS, CORR_MAX and FIELD_MAX saturate, and FIELDS wraps. Address bits [1:0]
+are ignored. Reads of the status registers (0x0020 to 0x0034) take a
+snapshot from the core. Writes to the read-only registers are ignored and
+acknowledged.
+
+Status counters
+~~~~~~~~~~~~~~~
+
+DROPS[15:0] counts every record that is dropped after its header beat was
+accepted. That covers headers of an unknown kind, carrier-sectors at or above
+``2 x LANES``, response records dropped by the set rules, field records that
+are refused or repeated, and records ended early by an ``fe_sop``. A run of
+payload beats dropped outside a record counts once. DROPS[31:16] counts every
+field lost by the loss rule. FIELDS counts fields whose sweep 3 has ended.
+CORR_MAX holds the most cycles that one carrier-sector took from the
+correlator's first read of antenna 0 to its last bus write of antenna 7, and
+FIELD_MAX the most cycles that one field took from the start of sweep 0 to the
+write-back of its last iterate, both since the core reset. A snapshot takes all
+four counters in one cycle, and an event in that cycle may or may not be in
+it.
+
+Configuration in the core
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core works from its own copies of LOAD0 to LOAD3 and MASK. After a write
+the register port sends the whole configuration to the core. A transfer that is
+already in flight finishes with the values it holds, and the newest values
+follow in the next transfer, so the core always ends with the last values
+written. Outside resets, the core holds a written value at the latest 16 cycles
+of ``clk_reg`` after the write's ``reg_ack``.
+
+Each lane copies MASK when it starts a field, so all records of a field carry
+flags from one mask. The reciprocal unit copies the loading table when it
+starts a carrier-sector's reciprocals, so all 64 reciprocals of a carrier-sector
+use one table. A field or carrier-sector that starts before the write's
+``reg_req`` rises uses the old value. One that starts 16 or more cycles of
+``clk_reg`` after ``reg_ack`` uses the new value, and one that starts in
+between may use either.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - resource
+     - requests
+     - outcome
+   * - iterate store port of a lane
+     - the sweep's reads and write-back, and waiting-area writes
+     - The sweep's reads (window loads and, in sweep 0, ``y``) and the
+       write-back go first. Waiting-area writes take the free cycles, and when
+       they fall behind, ``fe_ready`` goes to 0. The input unit never writes a
+       word that the sweep still has to read, because a record enters the
+       waiting area only after sweep 0 of the field before it has ended.
+   * - coefficient bank
+     - coefficient bus writes and the lane's reads
+     - Bus writes go only to a bank that was claimed while empty, and the lane
+       reads only a complete bank, after it has done every bus write that it
+       accepted. The two never meet on one bank.
+   * - one word of a bank
+     - accumulated writes
+     - They are applied in bus order. Each read-add-write finishes before the
+       next access to that word, so every write adds to the sum of all earlier
+       ones.
+   * - coefficient bus
+     - correlator and reciprocal unit in one cycle
+     - The correlator goes first, and the reciprocal unit waits for a free
+       cycle.
+   * - response buffer macro
+     - input unit writes and correlator reads
+     - They never use one macro at once. The input unit writes antenna ``a``
+       into macro ``a mod 2`` only after the correlator has finished the
+       antenna before it in that macro, and ``fe_ready`` is 0 until then.
+   * - MASK copy of a lane
+     - a write and the start of a field
+     - A write takes effect from the lane's next field. At the boundary either
+       value is correct (see Configuration in the core).
+   * - loading table copy
+     - a write and the start of a carrier-sector's reciprocals
+     - A write takes effect from the next carrier-sector. At the boundary
+       either value is correct.
+   * - configuration transfer
+     - a register write while a transfer is in flight
+     - The transfer finishes with the values it holds, and the newest values
+       follow in the next transfer.
+   * - status snapshot
+     - a counter event in the snapshot's cycle
+     - The order is free. The event is counted either way.
+   * - output link
+     - records of different lanes
+     - The order across lanes is free. Within a field the order is fixed, code
+       by code and symbol by symbol, and a lane's fields leave in the order it
+       solves them.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer in
-its own domain. The minimum length is four cycles of the reset's own clock.
+its own domain. The minimum length is four cycles of the reset's own clock
+(32 ns for ``rst_n``, 80 ns for ``rst_reg_n``). The logic leaves reset on the
+second rising edge of its clock after the pin rises, and a reset may start in
+any cycle, also in the middle of a transfer.
 
 * ``rst_n`` alone clears the core: all lanes, banks, waiting areas, queues,
   counters and the core's configuration shadows. The pass-through stages are
@@ -153,3 +264,51 @@ its own domain. The minimum length is four cycles of the reset's own clock.
 * ``rst_reg_n`` alone clears the register port's registers to their reset
   values and then sends them to the core.
 * Both together do both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 27 27
+
+   * -
+     - ``rst_n`` alone
+     - ``rst_reg_n`` alone
+     - both
+   * - keeps running
+     - The pass-through keeps streaming. The register port answers every
+       request except status reads.
+     - The core, with the configuration it holds until the reset values
+       arrive, and the pass-through.
+     - The pass-through.
+   * - front-end link
+     - ``fe_ready`` is 0 from the assertion until the configuration has
+       reached the core after release. A record in flight is lost, and after
+       release beats are dropped until the next ``fe_sop``.
+     - Not affected.
+     - As for ``rst_n``. The configuration is sent once both resets have been
+       released.
+   * - output link
+     - ``dm_valid`` falls with the reset, also while ``dm_ready`` is 0. The
+       beat on the link and the rest of its field are lost.
+     - Not affected.
+     - As for ``rst_n``.
+   * - register port
+     - Reads of ID, LOAD0 to LOAD3 and MASK, and all writes, are answered. A
+       status read waits until the core is out of reset and returns a snapshot
+       taken after the reset.
+     - ``reg_ack`` stays 0. A request that is held across the reset is served
+       after release as a new request.
+     - As for ``rst_reg_n``, and a status read then also waits for the core.
+   * - configuration
+     - The newest values are sent again after release.
+     - The reset values are sent after release.
+     - The reset values are sent after both releases.
+   * - status counters
+     - Cleared.
+     - Kept.
+     - Cleared.
+
+Four cycles are enough because every flop that a reset clears is cleared as
+the reset is asserted, and the other domain's half of each crossing returns to
+idle, or serves the request again, by itself. A request made in the first cycle
+after a reset ends is held by the requester until it is acknowledged, so it is
+served once the synchronized reset has ended.

@@ -11,9 +11,10 @@ two data fields. The soft symbols of the final sweep leave on the output link.
 The top level is ``jd_solver`` with one parameter, ``LANES`` (2 to 4, default
 4). Carrier-sector ``c`` belongs to lane ``c mod LANES`` and to coefficient bank
 ``c div LANES`` of that lane, so the block serves ``2 x LANES`` carrier-sectors.
-Everything seen at the ports is specified in the interface document
-(``doc/interface.rst``). This page holds the internal formats, memory maps and
-schedules that the reference model fixes bit for bit.
+Everything seen at the ports is specified in the interface specification.
+This page holds the internal formats, memory maps and schedules that the
+reference model fixes bit for bit, and the floorplan, clocking and budgets
+that the layout is built to.
 
 Notation
 --------
@@ -56,8 +57,8 @@ For code ``k`` and sweep ``s`` the loaded denominator is
 the loading table (32-bit unsigned, same units as ``D``). The reciprocal is a
 16-bit mantissa ``m`` and a shift ``sh``:
 
-* ``den = 0``: ``m = 0`` and ``sh = 0`` (the zero-denominator rule; the
-  iterate is then zero).
+* ``den = 0``: ``m = 0`` and ``sh = 0`` (the zero-denominator rule, which
+  makes the iterate zero).
 * otherwise, with ``z = floor(log2(den))``:
   ``m = floor((2^(z+16) - 1) / den)``, so ``2^15 <= m <= 2^16 - 1``, and
   ``sh = z + 2``.
@@ -69,7 +70,7 @@ Sweeps
 ------
 
 Each field is solved in four sweeps ``s`` = 0 to 3. A sweep runs code by code
-(``k`` = 0 to 15) and, within a code, symbol by symbol (``n`` = 0 to 21); each
+(``k`` = 0 to 15) and, within a code, symbol by symbol (``n`` = 0 to 21). Each
 update uses the newest value of every other unknown (Gauss-Seidel order). In
 sweep 0 every iterate that has not yet been updated reads as zero. For unknown
 ``(n, k)``::
@@ -175,17 +176,199 @@ B_DLY tied to 1.
 Schedules
 ---------
 
-Correlator: per antenna 6 R0 off-diagonal tiles of 31 x 4 cycles, 4 diagonal
-tiles of 31 x 3 cycles and 16 R1 tiles of 15 x 4 cycles, 2,076 cycles, 16,608
-for eight antennas. Tile switches carry no bubbles. The 16 diagonal sums are
-copied to a holding register at the end of antenna 7; the reciprocal unit reads
-only the holding register and writes its 32 words in bus cycles that the
-correlator leaves free.
+Correlator
+~~~~~~~~~~
 
-Lane: two complex MACs, 24 cycles a row (16 at ``n`` = 0 and 21), 512 a code,
-8,192 a sweep, 32,768 for four sweeps, and at most 34,500 a field including
-code changes and pipeline fill. The product with ``d[n-1][k]`` is taken last in
-each row, so the write-back of row ``n`` is hidden in row ``n + 1``.
+The correlator works in 4x4 tiles of (row code, column code). For each chip a
+tile needs eight samples, four of its row codes and four of its column codes.
+The two read ports of the macro deliver them in four cycles, and in the same
+four cycles the four complex MACs form the tile's 16 products. Per antenna the
+correlator runs 6 R0 off-diagonal tiles of 31 x 4 cycles, 4 diagonal tiles of
+31 x 3 cycles (four samples and ten products a chip) and 16 R1 tiles of
+15 x 4 cycles::
+
+    6 x 124 + 4 x 93 + 16 x 60 = 744 + 372 + 960 = 2,076 cycles an antenna
+    8 x 2,076                                    = 16,608 cycles for eight antennas
+
+That is 392 cycles (2.3%) under the limit of 17,000. Tile switches carry no
+bubbles, because one lost cycle at each of the 26 tile switches of an antenna
+would cost 208 cycles a carrier-sector, half the margin. Antenna ``a + 1``
+loads into one macro while antenna ``a`` is read from the other, and antenna 0
+of the next carrier-sector loads behind antenna 7, so in steady state the
+correlator does not wait for the link.
+
+The 16 diagonal sums are copied to a holding register at the end of antenna 7.
+The reciprocal unit reads only the holding register and writes its 32 words in
+bus cycles that the correlator leaves free. The correlator writes 188 words an
+antenna, so more than 90% of bus cycles are free.
+
+Lane
+~~~~
+
+A row has 47 complex products (15 from R0 and 16 from each R1 term), and 31 at
+``n`` = 0 and 21, where one R1 term is absent. Two complex MACs take 24 cycles
+a row and 16 at the edges::
+
+    20 x 24 + 2 x 16 = 512 cycles a code
+    16 x 512         = 8,192 cycles a sweep
+    4 x 8,192        = 32,768 cycles for four sweeps
+
+A field takes at most 34,500 cycles including code changes and pipeline fill,
+which leaves 1,732. A code change costs about four cycles (see the store port
+below), some 256 over the 64 codes of a field, and filling the window and the
+coefficient cache at the start of a field about 50, so we expect about 33,070
+cycles a field (plan estimate). The steady state below sets a tighter limit of
+34,000.
+
+The product with ``d[n-1][k]`` is taken last in each row, so the write-back of
+row ``n`` is hidden in row ``n + 1``. With its five cycles, ``d[n][k]`` is in
+the window five cycles into row ``n + 1``, and the product that needs it comes
+in that row's last cycle, at least ten cycles later.
+
+Store port
+~~~~~~~~~~
+
+The iterate store has one port. During row ``n`` the window loads symbol
+``n + 2`` (16 reads) and the write-back of the row before writes one word, so a
+24-cycle row uses 17 of its 24 cycles and leaves seven for the waiting area.
+Sweep 0 also reads ``y`` from the waiting area, about nine words a code, which
+is under one a row. At a code change, rows 20 and 21 load symbols 0 and 1 of
+the next code into the two window slots that are free (symbols 22 and 23 do not
+exist), so nothing is reloaded in a stall. The 16-cycle rows 21 and 0 then
+carry 17 or 18 accesses (16 reads, a write and, in sweep 0, a ``y`` read) and
+stretch by one or two cycles each, about four cycles a code change.
+
+A field record enters the waiting area only after sweep 0 of the field before
+it has ended, so while its lane is busy its 132 words go in during sweeps 1 to
+3, at seven words a 24-cycle row. That takes about 19 rows, or 450 cycles, so a
+matched-filter record holds the link for about 450 cycles instead of its 177
+beats. Field 0 of ``c`` and field 1 of ``c - 1`` sit on the link between
+antenna 7 of ``c`` and antenna 0 of ``c + 1``. Antenna 7 loads while antenna 6
+is correlated, and antenna 0 of ``c + 1`` must be loaded before antenna 7 is
+done, so the two fields have 2 x 2,076 - 2 x 248 = 3,656 cycles, against about
+900 needed.
+
+Steady state and the subframe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The correlator and the lanes must keep the same pace. In one timeslot the
+correlator handles ``2 x LANES`` carrier-sectors, and each lane solves four
+fields (two carrier-sectors of two fields each). A lane's two banks let the
+correlator run one carrier-sector ahead of it and no further, so at
+LANES = 4 the correlator keeps its own pace only while::
+
+    4 x T_field <= 8 x T_corr,   that is   T_field <= 2 x T_corr
+
+With the planned figures the correlator sets the pace, with
+2 x 16,608 - 33,070 = 146 cycles to spare a field. For the correlator's limit
+of 17,000 cycles a carrier-sector to hold in steady state, a field must stay
+under 2 x 17,000 = 34,000 cycles. That is tighter than the lane's own limit of
+34,500, and we plan the lane to 34,000. At LANES = 2 or 3 the lanes set the
+pace, one carrier-sector every ``2 x T_field / LANES`` cycles (about 33,000 and
+22,000), so there the correlator's figure can only be its own busy time for one
+carrier-sector, which CORR_MAX reports.
+
+A subframe carries three timeslots, so every lane solves 12 fields and the
+correlator 24 carrier-sectors (at LANES = 4). The traffic clears after the
+larger of two sums. When the correlator sets the pace, the last lane solves its
+last two fields after all 24 correlations. When the lanes set it, the last lane
+starts after four correlations and then solves its 12 fields without a gap::
+
+    planned:      24 x 16,608 + 2 x 33,070  = 464,732 cycles
+    unit limits:   4 x 17,000 + 12 x 34,500 = 482,000 cycles
+
+Both are under the 625,000 cycles of a 5 ms subframe at 125 MHz, and the
+reciprocals and the last output records add a few hundred cycles. The last
+field 1 of a subframe follows the field 1 before it at once (see the interface
+specification, section Front-end link), so the last lane does not wait for
+the next subframe's traffic.
+
+Budgets
+~~~~~~~
+
+================================  ==========================  =====================
+item                              limit                       plan estimate
+================================  ==========================  =====================
+correlator, one carrier-sector    17,000 cycles               16,608 cycles
+lane, one field                   34,500 cycles (34,000 in    about 33,070 cycles
+                                  steady state, LANES = 4)
+subframe, 24 carrier-sectors      625,000 cycles              about 465,000 cycles
+die                               under 7 mm2, 1.5 to 1.7:1   6.14 mm2, 1.57:1
+two-port read path                8.0 ns                      0.49 ns left
+================================  ==========================  =====================
+
+Number widths
+-------------
+
+Every sum in the block is exact up to the point where the formats above round
+it. A product of two 12-bit samples has components of at most 2 x 2048^2 =
+2^23, and a product of a 12-bit coefficient and a 16-bit iterate at most
+2 x 2048 x 32768 - 2048 = 2^27 - 2^11. The widths follow from these bounds.
+
+=============  ==============  ================================================  ===========
+value          width           largest magnitude                                 bits needed
+=============  ==============  ================================================  ===========
+``P0[a]``      exact           31 x 2^23 = 260,046,848 < 2^28                    29 signed
+``P1[a]``      exact           15 x 2^23 = 125,829,120 < 2^27                    28 signed
+``D[k]``       32 unsigned     8 x 31 x 2 x 2048^2 = 2,080,374,784 < 2^31        31
+``den``        33 unsigned     ``D + L`` < 2^31 + 2^32 < 2^33                    33
+``sh``         6               ``z + 2`` <= 34                                   6
+``acc``        36 signed       2^23 + 47 x (2^27 - 2^11) = 6,316,525,568 < 2^33  34 signed
+``acc x m``    exact           < 2^33 x 2^16 = 2^49                              50 signed
+=============  ==============  ================================================  ===========
+
+``acc`` therefore has two bits of headroom and ``D`` one.
+
+Memories
+--------
+
+==================================  ================  ================  =====  ==========
+macro                               use               size (um)         count  area (mm2)
+==================================  ================  ================  =====  ==========
+RM_IHPSG13_2P_512x32_c2_bm_bist     response buffer   685.49 x 219.77   2      0.301
+RM_IHPSG13_1P_256x48_c2_bm_bist     coefficient bank  596.48 x 118.78   8      0.567
+RM_IHPSG13_1P_512x64_c2_bm_bist     iterate store     784.48 x 191.34   4      0.600
+total                                                                   14     1.468
+==================================  ================  ================  =====  ==========
+
+The sizes are those of the kit's LEF files.
+
+Read paths
+~~~~~~~~~~
+
+A macro read is a one-cycle path from the macro's clock pin to the capture
+flops at its pin edge, and the macro's clock-to-output takes most of the
+8.0 ns. The figures below are read from the kit's slow-corner Liberty files
+(1.08 V, 125 C) at a clock transition of 0.107 ns and a load of 10 fF, rising
+output (falling is about 0.12 ns faster). The margin is what is left of the
+period after the 0.24 ns uncertainty, the 5% late derate on the macro and the
+0.32 ns setup of a scan flop (``sg13g2_sdfrbp_1`` at the fastest transitions in
+the cell library, 0.35 ns falling). It has to cover the wire to the capture
+flop and the clock skew between the macro and that flop.
+
+==================================  ==============  ==============  =======  ======
+macro                               clock to out    whole table     derated  margin
+==================================  ==============  ==============  =======  ======
+RM_IHPSG13_1P_256x48_c2_bm_bist     5.32 ns         5.15-5.57 ns    5.59 ns  1.85 ns
+RM_IHPSG13_1P_512x64_c2_bm_bist     6.48 ns         6.31-6.73 ns    6.81 ns  0.63 ns
+RM_IHPSG13_2P_512x32_c2_bm_bist     6.62 ns         6.45-6.86 ns    6.95 ns  0.49 ns
+==================================  ==============  ==============  =======  ======
+
+At the slowest clock transition in the table (0.595 ns) the two-port takes
+6.72 ns even at the lightest load, 7.06 ns derated, which leaves 0.38 ns. The
+two-port and the store therefore have no room for logic before the capture
+flop, which sits at the pin edge on the same clock branch as the macro.
+
+The macro inputs have negative setup (-0.07 to -1.27 ns) and a large hold. At
+the fastest transitions in the slow files the hold is 0.85 ns on the address,
+0.37 to 0.41 ns on ``A_WEN``, ``A_REN`` and ``A_MEN``, and 1.08 ns (256x48),
+1.05 ns (512x64) and 1.03 ns (two-port) on the data. It grows with the clock
+transition, to 0.92 ns on the address at 0.19 ns. The wrappers' input flops sit
+beside the pins, so the flow adds delay on about 800 address and data inputs
+(tied bit masks, BIST inputs and unused data bits need none), which the
+negative setup makes free. The fast corner uses the macros' 1.32 V, -55 C files
+with the cells' 1.32 V, -40 C library, the nearest pair in the kit. The macros'
+hold there is 0.34 ns on the address and 0.40 to 0.42 ns on the data.
 
 Units and their interfaces
 --------------------------
@@ -233,7 +416,7 @@ Input unit to lane ``l`` (matched-filter values):
 
 * ``mf_valid[l]``, ``mf_ready[l]``, ``mf_data[47:0]`` (two values, first in
   [23:0]), ``mf_first``, ``mf_last``, ``mf_bank``, ``mf_field``.
-* ``mf_abort[l]`` (pulse): the record broke; the waiting area is emptied.
+* ``mf_abort[l]`` (pulse): the record broke, and the waiting area is emptied.
 * ``wait_free[l]`` from the lane: the waiting area can take a record.
 * ``field_lost[l]``, ``field_lost_bank`` (pulse): the bank's missing fields are
   lost, and the lane releases the bank once it has solved the fields it holds.
@@ -243,7 +426,8 @@ Correlator and reciprocal unit to lane ``l`` (coefficient bus, shared):
 * ``cbus_valid[l]``, ``cbus_ready[l]``, ``cbus_bank``, ``cbus_addr[7:0]``,
   ``cbus_data[47:0]``, ``cbus_acc`` (add to the stored word).
 * ``bank_claim[l]``, ``bank_complete[l]``, ``bank_abort[l]`` pulses with
-  ``bank_sel`` and ``bank_sector[3:0]``; ``bank_empty[2l+b]`` from the lanes.
+  ``bank_sel`` and ``bank_sector[3:0]``, and ``bank_empty[2l+b]`` from the
+  lanes.
   The correlator claims an empty bank before the first write of antenna 0, and
   signals complete after the last reciprocal word has been accepted. The lane
   finishes all accepted bus writes before it reads a completed bank.
@@ -266,3 +450,174 @@ The lane solves a ready bank's field 0 and then its field 1, each once it is
 in the waiting area, and returns the bank to empty after field 1, or after a
 loss once it has solved the fields it holds. Its two banks are used in turn,
 in the order they were claimed.
+
+Clocks, resets and scan
+-----------------------
+
+``clk`` (8.0 ns) clocks everything but the register port, which runs on
+``clk_reg`` (20.0 ns). The two clocks are asynchronous. In shift mode
+(``scan_en`` = 1, ``test_mode`` = 1) both run at 40.0 ns. Setup uncertainty is
+3% of the period (0.24 ns on ``clk``, 0.6 ns on ``clk_reg``, 1.2 ns in shift)
+and hold uncertainty 0.05 ns.
+
+``clk`` enters at the south edge at the foot of the spine. Its tree runs north
+along the spine and branches east and west into each band, and every macro's
+clock pin shares a branch with its capture flops to keep the read paths' skew
+small. ``clk_reg`` serves only the register port in the south band.
+
+Registers with an enable are clock-gated through ``jd_clock_gate``, a wrapper
+around the kit's latch-based gate ``sg13g2_slgcp_1``. Its ``test_enable`` is
+``scan_en``, so every gate is open while the chains shift. A gate sees the
+clock earlier than the registers it feeds, which shortens the path to its
+enable, so gates are placed beside their registers.
+
+Crossings
+~~~~~~~~~
+
+Only the configuration, the status snapshot and the resets cross between
+``clk`` and ``clk_reg``. A single control bit crosses through ``jd_sync`` (two
+stages). The configuration (LOAD0 to LOAD3 and MASK, 144 bits) and the status
+snapshot (DROPS, FIELDS, CORR_MAX and FIELD_MAX, 128 bits) cross as bundles.
+The sending side holds a bundle stable while a four-phase request and
+acknowledge pair, each bit through ``jd_sync``, moves it. The receiving side
+captures the bundle only after it has seen the synchronized request, by which
+time the bundle has been stable for at least two of its cycles, so the bundle's
+bits need no synchronizer. Each half of a handshake is reset by its own
+domain's reset. A reset on either side therefore returns the pair to idle, and
+a request that is still raised when the other side leaves reset is served then.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``rst_reg_n`` are active low, asserted asynchronously and
+released through ``jd_reset_sync`` in their own domain. Its two stages release
+the logic on the second rising edge of the clock after the pin rises, and the
+synchronized core reset is ``core_rst_n``. In test mode ``jd_reset_sync`` holds
+its output inactive. Control state is reset asynchronously. Datapath registers
+that are always written before they are read may go without a reset, and the
+two pass-through stages have none, because the downlink must keep flowing
+through a core reset. What each reset does at the ports is given in the
+interface specification, section Resets.
+
+Scan
+~~~~
+
+Every flop is a scan flop, in 16 chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``. A chain stays within one clock domain, so one chain holds
+the register port's flops and fifteen chains of balanced length hold the
+core's. The
+two stages of a synchronizer are stitched one after the other, first stage then
+second, so that the first stage drives nothing but the second, and no chain
+ends on a first stage (it would then drive ``scan_out`` as well). In shift mode
+``test_mode`` holds both resets inactive and ``scan_en`` opens every clock
+gate. A shift simulation through every chain checks the stitching.
+
+Floorplan
+---------
+
+The block is laid out along its data flow, from the front end in the north to
+the output link in the south, with the lanes in two bands between them. Signals
+may use Metal1 to Metal5. Every macro blocks Metal1 to Metal4, and Metal5 runs
+east-west, so a signal can cross a macro only east-west on Metal5. North-south
+traffic therefore runs in a spine about 150 um wide down the middle of the
+block, which is free of macros in every band.
+
+=============  =======  =================================================================
+band           height   contents
+=============  =======  =================================================================
+north          320 um   The two response macros at the north edge, one either side of
+                        the spine, with their pins facing south. The front-end link enters
+                        the north edge between them. The input unit, correlator and
+                        reciprocal unit sit below and beside the macros.
+upper lanes    740 um   Lane 0 west of the spine and lane 1 east of it. Each lane's two
+                        banks sit side by side at the top of the band with their pins
+                        facing south, and its store at the bottom, mirrored so that its
+                        pins face north. The lane logic fills the channel between them.
+corridor       60 um    No macros. The pass-through runs east-west from its first stage
+                        at the west edge to its second at the east edge, here and on
+                        Metal5 over the macros beside the corridor.
+lower lanes    740 um   Lanes 2 (west) and 3 (east), laid out as the upper band.
+south          100 um   The output unit, the register port and its synchronizers. The
+                        output link, register port, clock, reset and test pins sit on the
+                        south edge.
+=============  =======  =================================================================
+
+All the macros' signal pins lie on their Metal2 bottom edge in the LEF, so the
+orientation sets the pin side.
+
+=================  ==========  ======================================  ===========  ========
+macro              per lane    place                                   orientation  pins
+=================  ==========  ======================================  ===========  ========
+response buffer    (2 total)   north edge, either side of the spine    R0           south
+coefficient bank   2           top of the lane's band, side by side    R0           south
+iterate store      1           bottom of the lane's band               MX (FS)      north
+=================  ==========  ======================================  ===========  ========
+
+A lane's banks and store thus face one another across the lane's channel,
+where the wrappers and the lane logic sit. Each lane's write-back logic sits at
+its store's pin edge, with the placement density capped there so that the
+change order's gates (about 35 a lane) fit beside it.
+
+The spine carries the front-end link to the input unit, the coefficient write
+bus and the matched-filter bus to the lower lanes (each with a register stage
+at the corridor), the output queues south to the output unit, the configuration
+north from the register port, and the status events. At its busiest, in the
+upper band, that is about 450 nets against some 600 vertical tracks on Metal2
+and Metal4 in 150 um (plan estimate). The corridor's 60 um holds 125 tracks
+on each of Metal3 and Metal5 at 0.48 um, 250 in all, for the 193 pass-through
+bits. Their budgets of 4.0 ns in and out leave 8.0 - 4.0 - 0.24 - 0.32 =
+3.44 ns from the west pins to the first stage, and about as much from the
+second stage to the east pins, so the stages sit at the edges and the 3.1 mm
+between them is one buffered cycle of ``clk``.
+
+Outline
+~~~~~~~
+
+Utilization is the placed standard-cell area (fill cells excluded) over the
+core area less the macros and their halos, and it starts at 60%::
+
+    U = A_cells / (W_core x H_core - A_macros_with_halos)
+
+The core height is the sum of the bands, and the width follows from the cell
+area::
+
+    W_core = (A_cells / U + A_macros_with_halos) / H_core
+    die    = (W_core + 2 x margin) x (H_core + 2 x margin)
+
+With a halo of 10 um (plan estimate) the 14 macros take 1.468 mm2, or
+1.703 mm2 with their halos. The bands add up to 1,960 um, and with a 10 um
+margin on every side the plan's die is 3.10 x 1.98 mm (6.14 mm2, 1.57:1).
+Its core of 3.08 x 1.96 mm (6.04 mm2) holds 0.60 x (6.04 - 1.70) = 2.60 mm2 of
+standard cells, about 26 um2 a cell at 100,000 instances. Each lane's region of
+1,465 x 740 um less its three macros leaves 0.74 mm2, which holds 0.45 mm2 of
+cells at 60%, again about 26 um2 for each of a lane's 17,000. These are plan
+estimates, since nothing has been synthesized yet. The 7 mm2 ceiling at 1.6:1
+would hold about 3.1 mm2 of cells.
+
+The exact die is set from the first synthesis. We put its cell area into the
+formula, keep the bands and set the width, and if the ratio then leaves 1.5 to
+1.7 we change the height of the lane channels instead. The outline is frozen
+at RTL freeze. If trial synthesis sets LANES below 4, the outline is derived
+again by the same rules, with the remaining lanes either side of the spine and
+the pass-through in a corridor free of macros.
+
+Power grid
+----------
+
+The grid uses Metal5 and TopMetal1 and leaves TopMetal2 to the chip. The
+standard-cell rails run east-west on Metal1. Straps on TopMetal1 run
+north-south across the whole block and are its supply pins (VDD and VSS), and
+straps on Metal5 run east-west. The rails and the Metal5 straps connect to the
+TopMetal1 straps where they cross. Over each macro the Metal5 straps cross the
+macro's Metal4 supply pins and connect to them, with VDDARRAY tied to VDD.
+
+The macros' periphery VDD pins reach only 38.8 um from the pin edge on the
+single-port macros and 47.0 um on the two-port, and their VDDARRAY pins cover
+the array from 45.5 um (53.4 um on the two-port). We therefore keep the pitch of
+the Metal5 VDD straps over the macros at about 35 um or less, which puts a
+strap over every macro's periphery strip wherever the macro sits. Metal5 is also
+the only layer on which signals cross the macros, so the straps are made no
+denser than that.
+
+Static IR drop is at most 3% per rail (32 mV at the slow corner's 1.08 V), from
+the TopMetal1 pins to any cell or macro pin.

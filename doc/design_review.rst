@@ -1,0 +1,188 @@
+Mirpur-JD design review
+=======================
+
+The specification was reviewed before design work by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Every row below is a fault shown with a failing case. R1 to R8 come
+from the review of the first plan, R9 to R13 from a second review of the
+specification, and R14 to R20 from checking the specification against its own
+figures while the floorplan and budgets were derived. A fix marked open is not
+yet in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The front end sent responses(c), field 0(c), field 1(c). A store has one
+       waiting area, so field 1(c) waited on the link until field 0(c) had
+       passed sweep 0, and the responses of c+1 waited behind it. The
+       correlator idled about 8,600 cycles a carrier-sector, and at the unit
+       limits a subframe took about 625,200 cycles against 625,000.
+     - serious
+     - The front end sends responses(c), field 0(c), field 1(c-1), and antenna
+       0 of c+1 loads behind antenna 7 of c.
+     - The schedule model at the unit limits, and the workload run's subframe
+       figure.
+   * - R2
+     - Reloading the window at a code change as a stall took about 33 cycles.
+       With 63 changes a field reached about 34,850 cycles against 34,500.
+     - serious
+     - Rows 20 and 21 load symbols 0 and 1 of the next code into the two free
+       slots, and ``y`` comes with the window load in sweeps 1 to 3. About
+       four cycles a change remain.
+     - The workload run's field figure, and an assertion that the store port
+       is never asked for twice in a cycle.
+   * - R3
+     - With ``dm_ready`` low for 2,000 cycles in the final sweep, a full queue
+       held a write-back while the next row waited for its result, so the
+       write-back took about 2,005 cycles against five.
+     - moderate
+     - A lane starts a final-sweep row only with a queue credit, so it stops
+       between rows.
+     - A run with long ``dm_ready`` gaps in the final sweep, with an assertion
+       that every write-back ends within five cycles.
+   * - R4
+     - The next carrier-sector's first diagonal tile restarted accumulators 0
+       to 3 within three cycles, while the reciprocal unit read R0[3][3] no
+       earlier than cycle 12, so a lane swept with wrong reciprocals.
+     - moderate
+     - The 16 sums are copied to a holding register at the end of antenna 7,
+       and the reciprocals take free bus cycles.
+     - The workload run, with back-to-back carrier-sectors of different
+       channels compared bit for bit with the reference model.
+   * - R5
+     - An unused code with zero responses and a zero loading entry (its reset
+       value) gave 1/0, which has no leading one, and the iterate ran to full
+       scale or to X.
+     - moderate
+     - A zero denominator gives ``m = 0`` and a zero iterate, and every
+       rounding saturates.
+     - A case with a zero-response code and L = 0, and a full-scale case.
+   * - R6
+     - ``rst_n`` alone at payload beat 100 of 248. After release beat 101 was
+       decoded as a header, and the framing was never found again.
+     - moderate
+     - ``fe_sop`` marks every header, and the input unit drops beats until the
+       next one.
+     - reset_core, with the front end carrying on and a new record in the
+       first cycle after release.
+   * - R7
+     - With LANES = 3, carrier-sector 6 mapped to bank 2 of lane 0, which a
+       one-bit index folds onto bank 0 while the lane may be solving from it.
+     - minor
+     - Records for carrier-sectors at or above ``2 x LANES`` are accepted,
+       dropped and counted.
+     - Runs at LANES = 2 and 3 that send such records.
+   * - R8
+     - The bands added to 1,960 um in a die of 1,950 um with no core margin.
+       The two-port read left about 0.4 ns for the wire, not 0.6 ns, and the
+       data hold into the macros was understated.
+     - minor
+     - The die is 3.1 x 1.98 mm with margins, and the read path and hold
+       figures are restated from the Liberty files (specification, section
+       Read paths).
+     - The placed timing report of every macro read path, kept in a run
+       record.
+   * - R9
+     - A reset or one malformed record could hang the link for good. Lost
+       responses left a bank that never completed, its field 0 sat in the only
+       waiting area and could not start, and a malformed field 1 hung the next
+       timeslot.
+     - serious
+     - Responses are taken only as complete ordered sets and fields only for
+       complete sets. A bank that lacks a field is released when a response
+       record for another carrier-sector of its lane starts.
+     - reset_core and the malformed runs.
+   * - R10
+     - MASK and the loading table could change within a field, and rev B
+       cannot add the flops for a stable copy.
+     - moderate
+     - The base revision copies the mask at field start and the loading table
+       when a carrier-sector's reciprocals start.
+     - regport.
+   * - R11
+     - After one reset alone, the core and the register port held different
+       configurations.
+     - moderate
+     - The configuration is sent after either reset, and ``fe_ready`` stays 0
+       until it has reached the core.
+     - reset_core, reset_reg and reset_min.
+   * - R12
+     - Resetting the solver cut the downlink.
+     - serious
+     - The pass-through is not reset (interface specification, section
+       Pass-through).
+     - reset_core, which checks the stream during the reset.
+   * - R13
+     - The last field 1 of a subframe had no place in the order, so it waited
+       for the next subframe's traffic.
+     - moderate
+     - After the last carrier-sector of a subframe, or before a pause, its
+       field 1 follows the preceding field 1 at once.
+     - The schedule model, and the workload run's subframe figure.
+   * - R14
+     - At LANES = 4 a field of 34,400 cycles is within the lane's limit, but a
+       lane's four fields then take 137,600 cycles a timeslot against
+       8 x 17,000 = 136,000 for the correlator. The correlator waits for banks
+       and its steady-state interval becomes 17,200. At LANES = 2 the interval
+       is about 33,000 whatever the correlator does.
+     - moderate
+     - The lane is planned to 34,000 cycles a field (specification, section
+       Steady state and the subframe). Open: at LANES = 2 and 3 the timeslot
+       figure has to be the correlator's own busy time (CORR_MAX), not the
+       interval.
+     - The workload run's field and timeslot figures at LANES = 4, and
+       CORR_MAX.
+   * - R15
+     - Antenna 7 of c is cut short by an early ``fe_sop``, and antenna 0 of
+       c+1 follows. No rule broke the set of c, so its bank stayed claimed and
+       the next timeslot's c could never have it.
+     - serious
+     - A malformed response record, and an antenna 0 during a set, break the
+       set in progress.
+     - A malformed run with a short antenna 7 followed by the next set, which
+       checks that the next timeslot's c is solved.
+   * - R16
+     - The front end repeats field 0 of c. Both records passed the field rule,
+       and the repeat would be solved in place of field 1.
+     - moderate
+     - Each field of a set is taken once, and a repeat is dropped and counted.
+     - A malformed run with a repeated field.
+   * - R17
+     - DROPS, CORR_MAX and FIELD_MAX had no exact definition. A run of ten
+       stray beats could count as ten, one or none, so the testbench could not
+       check DROPS.
+     - minor
+     - The counting rules in the interface specification, section Status
+       counters.
+     - The malformed runs read DROPS, and the workload run reads CORR_MAX and
+       FIELD_MAX.
+   * - R18
+     - Nothing bounded when a written MASK reaches the core, so for a field
+       that starts just after the write the testbench could not tell which
+       flags are right.
+     - minor
+     - The core holds a written value within 16 cycles of ``clk_reg`` after
+       ``reg_ack``, and a field that starts in between may use either value.
+     - regport.
+   * - R19
+     - A core reset while ``dm_ready`` is 0 has to withdraw ``dm_valid``,
+       which broke the rule that ``dm_valid`` holds until the beat moves.
+     - minor
+     - The reset table states that ``dm_valid`` falls with the reset and the
+       beat is lost.
+     - reset_core, with ``dm_ready`` low when the reset starts.
+   * - R20
+     - "Counters saturate" contradicts FIELDS, which counts modulo 2^32, so
+       after 2^32 fields the register can read either all ones or a small
+       number.
+     - minor
+     - Open. Proposed wording: counters saturate, except FIELDS, which wraps.
+     - None yet.
