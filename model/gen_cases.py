@@ -49,19 +49,19 @@ def bursts(rng, count):
 
 def case_workload():
     rng = np.random.default_rng(101)
-    sectors = [(c, data) for data, c in zip(bursts(rng, 24), list(range(8)) * 3)]
-    text = ("One subframe at LANES = 4: three timeslots of carrier-sectors 0 to 7, a new channel\n"
+    sectors = [(c, data) for data, c in zip(bursts(rng, 12), list(range(4)) * 3)]
+    text = ("One subframe at LANES = 2: three timeslots of carrier-sectors 0 to 3, a new channel\n"
             "for every carrier-sector and timeslot, four different loading entries, all codes active.\n"
             "The link order runs on across the timeslots, so the first field 1 of a timeslot belongs\n"
-            "to carrier-sector 7 of the timeslot before.\n")
-    return 4, LOADING, 0xFFFF, link_order(sectors), text
+            "to carrier-sector 3 of the timeslot before.\n")
+    return 2, LOADING, 0xFFFF, link_order(sectors), text
 
 
 def case_short():
     rng = np.random.default_rng(102)
     sectors = list(zip((0, 1), bursts(rng, 2)))
-    text = "Carrier-sectors 0 and 1 of one timeslot at LANES = 4, in the complete link order.\n"
-    return 4, LOADING, 0xFFFF, link_order(sectors), text
+    text = "Carrier-sectors 0 and 1 of one timeslot at LANES = 2, in the complete link order.\n"
+    return 2, LOADING, 0xFFFF, link_order(sectors), text
 
 
 def full_scale_sector(rng):
@@ -92,20 +92,20 @@ def case_zero_code():
                     for value in jd.unpack_pair(half) if value in (2047, -2048))
     assert saturated > 100 and stats["d_saturated"] > 20, (saturated, stats)
 
-    text = ("LANES = 4, loading table all zero. Carrier-sector 0 is a normal burst except that code 5\n"
+    text = ("LANES = 2, loading table all zero. Carrier-sector 0 is a normal burst except that code 5\n"
             "has zero responses on every antenna (its denominator is 0, so its iterates are 0 although\n"
             "its field values are not). Carrier-sector 1 is full scale: codes 0 to 11 carry +-2047 on\n"
             "every chip of every antenna and codes 12 to 15 one sample of 2047 on antenna 0, with field\n"
             f"values of 2047 and -2048. {saturated} of its 752 stored coefficient components and\n"
             f"{stats['d_saturated']} of the 1408 final iterate components of its two fields saturate.\n")
-    return 4, [0] * 4, 0xFFFF, link_order([(0, quiet), (1, loud)]), text
+    return 2, [0] * 4, 0xFFFF, link_order([(0, quiet), (1, loud)]), text
 
 
 def case_mask():
     rng = np.random.default_rng(104)
-    text = ("One carrier-sector at LANES = 4 with mask 0xF0F5, so codes 1, 3 and 8 to 11 are flagged.\n"
+    text = ("One carrier-sector at LANES = 2 with mask 0xF0F5, so codes 1, 3 and 8 to 11 are flagged.\n"
             "expect_revb.hex holds the change order's output, in which those codes' iterates are 0.\n")
-    return 4, LOADING, 0xF0F5, link_order([(0, bursts(rng, 1)[0])]), text
+    return 2, LOADING, 0xF0F5, link_order([(0, bursts(rng, 1)[0])]), text
 
 
 def case_lanes(lanes, seed):
@@ -134,7 +134,7 @@ def case_lanes(lanes, seed):
 
 def case_malformed():
     rng = np.random.default_rng(107)
-    data = dict(zip((0, 1, 2, 4), bursts(rng, 4)))
+    data = dict(zip((0, 1, 2, 3), bursts(rng, 4)))
 
     def field(c, f):
         return jd.encode_field_record(c, f, data[c]["fields"][f]["y"])
@@ -146,17 +146,17 @@ def case_malformed():
     beats += sector_beats(1, data[1]["responses"])[:3 * (1 + jd.RESPONSE_BEATS)] + cut + unknown
     beats += sector_beats(1, data[1]["responses"])[4 * (1 + jd.RESPONSE_BEATS):] + field(1, 0)
     beats += sector_beats(2, data[2]["responses"]) + field(2, 0) + field(1, 1)
-    beats += sector_beats(4, data[4]["responses"]) + field(4, 0) + field(2, 1) + field(4, 1)
+    beats += sector_beats(3, data[3]["responses"]) + field(3, 0) + field(2, 1) + field(3, 1)
 
-    text = ("LANES = 4. Carrier-sector 0 sends its responses and field 0 but never field 1.\n"
+    text = ("LANES = 2. Carrier-sector 0 sends its responses and field 0 but never field 1.\n"
             "Carrier-sector 1 sends antennas 0 to 2, then antenna 3 is cut after 100 payload beats by\n"
             "a header of kind 0xA with 20 payload beats; antennas 4 to 7 and both fields of\n"
             "carrier-sector 1 follow and are dropped. Carrier-sectors 2 and 4 are complete. The first\n"
             "response of carrier-sector 4 finds lane 0 still waiting for field 1 of carrier-sector 0,\n"
             "which is counted as lost. Drops: the cut record, the unknown record, antennas 4 to 7 and\n"
             "the two fields of carrier-sector 1 (8). Output: field 0 of carrier-sector 0 and both\n"
-            "fields of carrier-sectors 2 and 4.\n")
-    return 4, LOADING, 0xFFFF, beats, text
+            "fields of carrier-sectors 2 and 3.\n")
+    return 2, LOADING, 0xFFFF, beats, text
 
 
 CASES = {
@@ -166,10 +166,11 @@ CASES = {
     "mask": case_mask,
     "lanes2": lambda: case_lanes(2, 105),
     "lanes3": lambda: case_lanes(3, 106),
+    "lanes4": lambda: case_lanes(4, 108),
     "malformed": case_malformed,
 }
 
-EXPECTED_COUNTS = {"lanes2": (12, 0), "lanes3": (12, 0), "malformed": (8, 1)}
+EXPECTED_COUNTS = {"lanes2": (12, 0), "lanes3": (12, 0), "lanes4": (12, 0), "malformed": (8, 1)}
 
 
 # files

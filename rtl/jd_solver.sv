@@ -7,7 +7,7 @@
 // clk_reg and reaches the core only through its two handshakes.
 
 module jd_solver #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
