@@ -1,0 +1,17 @@
+# Layout picture, in OpenROAD's GUI without a display: openroad -exit flow/picture.tcl
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Supply wiring would hide the cells, so only the signals are drawn.
+save_image -width 800 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false} \
+    $::env(PICTURE_PNG)

@@ -1,0 +1,268 @@
+# Scan: flop swap after the floorplan, chain stitching after the first global placement
+
+source [file join [file dirname [info script]] load.tcl]
+
+proc microns {value} { expr {$value / double([[ord::get_db_block] getDefUnits])} }
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} { error "no port $name" }
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $port connect $net
+    }
+    return $net
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Swap
+# Each flop is rebuilt from its scan twin under its own name, so that its register name stays.
+proc scan_swap_flops {} {
+    global scan
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    array set twin $scan(twins)
+    set enable [port_net scan_en]
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![info exists twin($master)]} continue
+        set name [$inst getName]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { lappend pins [[$iterm getMTerm] getName] $net }
+        }
+        set dont_touch [$inst isDoNotTouch]
+        set group [$inst getGroup]
+        odb::dbInst_destroy $inst
+        set new [odb::dbInst_create $block [$db findMaster $twin($master)] $name]
+        if {$group ne "NULL"} { $group addInst $new }
+        foreach {pin net} $pins { [$new findITerm $pin] connect $net }
+        [$new findITerm SCE] connect $enable
+        if {$dont_touch} { $new setDoNotTouch 1 }
+        incr count
+    }
+    puts "scan: $count flops swapped"
+}
+
+# Clock domain of a register: the port behind its clock pin, through gates and buffers
+proc clock_port {iterm} {
+    while 1 {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach port [$net getBTerms] { return [$port getName] }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other; break }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set inputs {}
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs $pin }
+        }
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL"} {
+            set iterm $clock
+        } elseif {[llength $inputs] == 1} {
+            set iterm [lindex $inputs 0]
+        } else {
+            return ""
+        }
+    }
+}
+
+proc q_net {inst} {
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "scan_q_[$inst getId]"]
+        $q connect $net
+    }
+    return $net
+}
+
+# Chain order: up the west half of a strip, down its east half, so both ends sit at the south edge.
+proc strip_order {units} {
+    set by_x [lsort -integer -index 1 $units]
+    set half [expr {[llength $by_x] / 2}]
+    set west [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+    set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+    concat $west $east
+}
+
+# Splits units, sorted by x, into strips of about equal flop count.
+proc split_strips {units count} {
+    set units [lsort -integer -index 1 $units]
+    set total 0
+    foreach unit $units { incr total [llength [lindex $unit 0]] }
+    set strips {}
+    set strip {}
+    set done 0
+    set index 1
+    foreach unit $units {
+        lappend strip $unit
+        incr done [llength [lindex $unit 0]]
+        if {$index < $count && $done >= $total * $index / double($count)} {
+            lappend strips $strip
+            set strip {}
+            incr index
+        }
+    }
+    lappend strips $strip
+    return $strips
+}
+
+proc scan_stitch_chains {} {
+    global scan
+    set block [ord::get_db_block]
+    set scan_masters [lsort -unique [lmap {plain scan_cell} $scan(twins) { set scan_cell }]]
+
+    # Registers by domain, each synchronizer's first stage tied to its second
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $scan_masters} { lappend flops $inst }
+    }
+    array set partner {}
+    foreach inst $flops {
+        if {![string match *sync_first* [$inst getName]]} continue
+        set loads {}
+        foreach iterm [[q_net $inst] getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        foreach iterm $loads {
+            if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] getName] in $scan_masters} {
+                set partner($inst) [$iterm getInst]
+            }
+        }
+        if {![info exists partner($inst)]} { error "synchronizer [$inst getName] has no second stage" }
+    }
+    set seconds [lmap {first second} [array get partner] { set second }]
+    array set domain_units {}
+    foreach inst $flops {
+        if {$inst in $seconds} continue
+        set port [clock_port [$inst findITerm CLK]]
+        if {$port eq ""} { error "no clock port behind [$inst getName]" }
+        set members [list $inst]
+        if {[info exists partner($inst)]} { lappend members $partner($inst) }
+        lappend domain_units($port) [list $members {*}[center $inst]]
+    }
+    if {[lsort [array names domain_units]] ne [lsort {clk clk_reg}]} {
+        error "unexpected clock domains: [array names domain_units]"
+    }
+
+    # One chain for the register port, the others in strips across the core
+    set chains [split_strips $domain_units(clk) [expr {$scan(chains) - 1}]]
+    set chains [linsert $chains $scan(register_chain) $domain_units(clk_reg)]
+
+    set index 0
+    foreach chain $chains {
+        set order {}
+        foreach unit [strip_order $chain] { lappend order {*}[lindex $unit 0] }
+        set previous [port_net "scan_in\[$index\]"]
+        foreach inst $order {
+            set pin [$inst findITerm SCD]
+            if {[$pin getNet] ne "NULL"} { $pin disconnect }
+            $pin connect $previous
+            set previous [q_net $inst]
+        }
+        set port [$block findBTerm "scan_out\[$index\]"]
+        set old [$port getNet]
+        if {$old ne "NULL"} {
+            $port disconnect
+            if {[llength [$old getBTerms]] == 0} {
+                set readers 0
+                foreach iterm [$old getITerms] { if {[$iterm isInputSignal]} { incr readers } }
+                if {$readers == 0} {
+                    foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
+                    odb::dbNet_destroy $old
+                }
+            }
+        }
+        $port connect $previous
+        lassign [center [lindex $order 0]] head_x
+        lassign [center [lindex $order end]] tail_x
+        lappend ends [list $index $head_x $tail_x]
+        puts "scan: chain $index of [llength $order] flops"
+        incr index
+    }
+    return $ends
+}
+
+# Scan ports at the south edge below the ends of their chains
+proc place_scan_ports {ends} {
+    global pins
+    set block [ord::get_db_block]
+    set taken {}
+    foreach port [$block getBTerms] {
+        if {[string match scan_* [$port getName]]} continue
+        foreach pin [$port getBPins] {
+            set box [$pin getBBox]
+            if {[$box yMin] == 0} { lappend taken [expr {([$box xMin] + [$box xMax]) / 2}] }
+        }
+    }
+    set step [expr {round(4 * 0.48 * [$block getDefUnits])}]
+    set die [$block getDieArea]
+    foreach end $ends {
+        lassign $end index head tail
+        foreach name [list "scan_in\[$index\]" "scan_out\[$index\]"] x [list $head $tail] {
+            set x [expr {max([$die xMin] + 50 * $step, min([$die xMax] - 50 * $step, $x))}]
+            set x [expr {$x - $x % $step}]
+            set offset 0
+            while 1 {
+                set free 1
+                foreach other $taken { if {abs($other - ($x + $offset)) < $step} { set free 0; break } }
+                if {$free} { break }
+                set offset [expr {$offset > 0 ? -$offset : $step - $offset}]
+            }
+            set x [expr {$x + $offset}]
+            lappend taken $x
+            place_pin -pin_name $name -layer $pins(vertical) -location [list [microns $x] 0] -force_to_die_boundary
+        }
+    }
+}
+
+# scan_en tree
+# The shift enable reaches every scan flop and clock gate, through buffers of at most the fanout limit.
+proc build_enable_tree {} {
+    global scan
+    set root [port_net scan_en]
+    set sinks {}
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend sinks [list $iterm {*}[center [$iterm getInst]]]
+        $iterm disconnect
+    }
+    lassign [build_buffer_tree $root $sinks $scan(enable_buffer) $scan(enable_fanout) scan_en_tree] count levels
+
+    # Timed placement drops buffers that it did not make unless they are kept.
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match scan_en_tree_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+            [[$inst findITerm X] getNet] setDoNotTouch 1
+        }
+    }
+    puts "scan: scan_en tree of $count buffers in $levels levels"
+}
+
+switch $::env(SCAN_STEP) {
+    swap {
+        load_stage 2_1_floorplan
+        scan_swap_flops
+        save_stage 2_2_scan
+    }
+    stitch {
+        load_stage 3_1_global
+        set ends [scan_stitch_chains]
+        place_scan_ports $ends
+        build_enable_tree
+        save_stage 3_2_stitch
+    }
+}

@@ -1,0 +1,134 @@
+# Layout settings of jd_solver, by stage
+
+# Design and kit
+set design jd_solver
+set results $::env(RESULTS)
+set threads 8
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# The layout uses the technology and cell views that sign-off reads, which are the flow platform's;
+# the SRAMs' Liberty comes from the kit, whose slow view gives their outputs a sound load limit.
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set response_macro RM_IHPSG13_2P_512x32_c2_bm_bist
+set bank_macro RM_IHPSG13_1P_256x48_c2_bm_bist
+set store_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set macros [list $response_macro $bank_macro $store_macro]
+set sdc_file $::env(SDC_FILE)
+
+# Corners
+# The macros have no -40 C view, so their fast Liberty at -55 C stands in at the fast corner.
+set corners {slow fast}
+set corner_libs(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set corner_libs(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach macro $macros {
+    lappend corner_libs(slow) $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    lappend corner_libs(fast) $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+set rc_file $platform/setRC.tcl
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Cells kept out of repair and trees
+set dont_use {
+    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp
+}
+
+# Floorplan
+# Utilization is the synthesized cell area over the core less the macros and their halos. The core
+# keeps the aspect ratio and grows past that utilization only where the macro rows need the width.
+set floorplan(utilization) 0.60
+set floorplan(aspect) 1.6
+set floorplan(margin_x) 20.16
+set floorplan(margin_y) 22.68
+set floorplan(halo) 20.0
+set floorplan(spine) 150.0
+set floorplan(corridor) 60.0
+set floorplan(south_band) 100.0
+# A bank row has a routing channel between its two banks and one at the core's edge, so that wires
+# between a lane's channel and the band above it need not run round the whole row.
+set floorplan(bank_gap) 40.0
+set floorplan(outer_gap) 40.0
+set floorplan(row_height) 3.78
+set floorplan(site_width) 0.48
+
+# Nets of more pins than this do not carry a lane's label to the gates they join.
+set floorplan(label_fanout) 24
+
+# Write-back room
+# The change order adds about 35 cells a lane beside each store's pin edge, so a strip there gets a
+# density cap. The placer leaves the whole strip empty, which the check accepts.
+set floorplan(writeback_depth) 20.0
+set floorplan(writeback_density) 70
+set floorplan(writeback_free_area) 1000
+
+# Placed utilization
+# Scan flops, the scan_en tree and repair fill the rows well past the starting 60%; the check holds
+# the placed rows to this share.
+set floorplan(max_placed_utilization) 0.80
+
+# Tracks and pins
+set tracks(layers) {Metal1 Metal2 Metal3 Metal4 Metal5}
+set tracks(x_pitch) 0.48
+set tracks(y_pitch) 0.42
+set pins(horizontal) Metal3
+set pins(vertical) Metal4
+set pins(corner_avoidance) 40.0
+
+# Scan
+set scan(chains) 16
+set scan(register_chain) 15
+set scan(enable_buffer) sg13g2_buf_4
+set scan(enable_fanout) 8
+set scan(twins) {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_1
+}
+
+# Power grid
+# TopMetal1 carries the block's supply pins north to south; Metal5 runs east to west and picks up
+# the SRAMs' Metal4 supply pins.
+set grid(rail_width) 0.44
+set grid(top_width) 2.2
+set grid(top_pitch) 75.6
+set grid(top_offset) 13.6
+set grid(macro_width) 2.0
+set grid(macro_pitch) 30.0
+set grid(macro_offset) 5.0
+
+# Placement
+set place(density) 0.78
+set place(signal_layers) Metal2-Metal5
+set place(clock_layers) Metal2-Metal5
+set place(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set place(seed) 1
+
+# Clock tree
+# The cells' fanout limit of 8 binds the tree too. Without a skew limit the tree builder spends
+# skew on timing.
+set cts(cluster_size) 8
+set cts(max_skew) 0.15
+
+# SRAM clock branch
+# The macros take their clock from a short branch of their own, so that they are clocked ahead of
+# their wrappers' flops. That covers the macros' hold of about 1 ns at the slow corner and gives the
+# read paths the same time back.
+set cts(macro_buffer) sg13g2_buf_8
+set cts(macro_fanout) 4
+
+# Timing repair
+set repair(setup_margin) 0.05
+set repair(hold_margin) 0.1
+set repair(slew_margin) 20
+set repair(cap_margin) 20
+
+# Routing
+set route(antenna_cell) sg13g2_antennanp
+set route(antenna_rounds) 3
+
+# Finishing
+# Decap cells break the kit's M1.b rule, so the rows are filled with plain fill cells only.
+set finish(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

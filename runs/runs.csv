@@ -1,0 +1,8 @@
+run,record,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_area_um2
+first layout,First layout at four lanes,4,global route,-0.463,-1.450,0.024,0,,6724166
+first layout with placement repair,First layout at four lanes,4,detailed route,-2.276,-94.666,0.016,0,0,6709854
+bank gaps 80/60,Lane bands and bank-row gaps,2,detailed route,0.628,0.000,0.002,0,0,
+bank gaps 40/40,Lane bands and bank-row gaps,2,detailed route,-1.784,-3.495,0.027,0,0,4867759
+lane regions,Lane bands and bank-row gaps,2,detailed route,0.602,0.000,0.014,0,0,4867759
+sign-off views,Layout on sign-off's views,2,detailed route,0.373,0.000,0.030,0,0,4867759
+scan_en tree kept,Layout on sign-off's views,2,detailed route,1.092,0.000,0.013,0,0,4867759
