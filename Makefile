@@ -99,14 +99,283 @@ $(RESULTS)/$(DESIGN).png: $(RESULTS)/picture.stamp | $(LOGS)
 # Floorplan and scan targets of the placed design
 PYTHON ?= python3
 check-floorplan: $(RESULTS)/3_3_place.odb
-	$(PYTHON) flow/check_floorplan.py --def $(RESULTS)/3_3_place.def --settings flow/settings.tcl
+	$(PYTHON) flow/check_floorplan.py --def $(RESULTS)/3_3_place.def --floorplan-def $(RESULTS)/2_3_pdn.def \
+		--settings flow/settings.tcl
 
 # The check must reject a placement that breaks the targets, each for its own reason.
-BAD_ITEMS := macro_orientation halos spine writeback_room pin_sides scan_swap scan_chains
+BAD_ITEMS := starting_utilization outline macro_orientation halos spine writeback_room corridor pin_sides scan_swap scan_chains
 check-floorplan-bad: | $(RESULTS)
-	@$(PYTHON) flow/check_floorplan.py --def tests/cases/bad_floorplan.def --settings flow/settings.tcl \
+	@$(PYTHON) flow/check_floorplan.py --def tests/cases/bad_floorplan.def --floorplan-def tests/cases/bad_floorplan.def \
+		--settings flow/settings.tcl \
 		> $(RESULTS)/bad_floorplan.txt; test $$? -eq 1 || { cat $(RESULTS)/bad_floorplan.txt; exit 1; }
 	@for item in $(BAD_ITEMS); do \
 		grep -q "^FAIL $$item:" $(RESULTS)/bad_floorplan.txt || { echo "not detected: $$item"; exit 1; }; \
 	done
 	@echo "bad floorplan rejected for: $(BAD_ITEMS)"
+
+# Sign-off's supply feed points follow the power grid's pins, so they are written again whenever the
+# outline changes. Rev B keeps the base revision's grid, and its configuration gets the same points.
+.PHONY: power-sources
+power-sources: $(RESULTS)/2_3_pdn.odb
+	for toml in signoff/$(DESIGN).toml signoff/$(DESIGN)_revb.toml; do \
+		$(PYTHON) flow/power_sources.py --def $(RESULTS)/2_3_pdn.def --source "the power grid's DEF, 2_3_pdn.def" \
+			--toml $$toml || exit 1; \
+	done
+
+# Hand-off views
+# Each corner's timing model comes from a session with that corner alone, since with several corners
+# loaded the fast model gets the slow corner's delays. The model's constraints are the functional
+# ones without their driving cells, which the model would count into every arc.
+HANDOFF := $(RESULTS)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF):
+	mkdir -p $@
+$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/6_final.gds | $(HANDOFF)
+	cp $< $@
+$(HANDOFF)/$(DESIGN).v: $(RESULTS)/6_final.odb | $(HANDOFF)
+	cp $(RESULTS)/6_final.v $@
+$(HANDOFF)/$(DESIGN).lef: $(RESULTS)/6_final.odb flow/handoff.tcl | $(HANDOFF) $(LOGS)
+	HANDOFF_STEP=abstract $(call LAYOUT,handoff_abstract,flow/handoff.tcl)
+$(HANDOFF)/model.sdc: $(SDC_FILE) | $(HANDOFF)
+	grep -v '^set_driving_cell' $< > $@
+	@! grep -q set_driving_cell $@
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(RESULTS)/6_final.odb $(HANDOFF)/model.sdc flow/handoff.tcl $(FLOW_COMMON) | $(LOGS)
+	HANDOFF_STEP=corner HANDOFF_CORNER=$* $(call LAYOUT,handoff_$*,flow/handoff.tcl)
+$(HANDOFF)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.odb $(HANDOFF)/$(DESIGN)_slow.spef constraints/%.sdc flow/handoff.tcl | $(LOGS)
+	HANDOFF_STEP=constraints HANDOFF_MODE=$* $(call LAYOUT,handoff_$*,flow/handoff.tcl)
+
+# Measurements beyond sign-off
+# Utilization as the specification defines it, on the placed and the final layout, and the clock's
+# insertion delay and skew at the registers, at the registers at ports and at the SRAMs' clock pins,
+# at both corners in the flow's mode.
+.PHONY: utilization clock-skew
+utilization: $(RESULTS)/3_3_place.odb $(RESULTS)/6_final.odb
+	$(PYTHON) flow/utilization.py --settings flow/settings.tcl $(RESULTS)/3_3_place.def $(RESULTS)/6_final.def \
+		> $(RESULTS)/utilization.txt
+	@cat $(RESULTS)/utilization.txt
+clock-skew: $(RESULTS)/6_final.odb | $(LOGS)
+	$(call LAYOUT,clock_arrivals,flow/clock_arrivals.tcl)
+	$(PYTHON) flow/clock_skew.py $(RESULTS)/clock_arrivals.tsv > $(RESULTS)/clock_skew.txt
+	@cat $(RESULTS)/clock_skew.txt
+
+# Rev B
+# The committed RTL and testbench stay the base revision. Rev B's copies are patched under
+# build/revb, resynthesized for sign-off's equivalence reference, and the change itself is a script
+# on the base revision's final database.
+REVB := build/revb
+REVB_RESULTS := build/$(DESIGN)_revb
+ECO_BASE ?= build/$(DESIGN)
+REVB_PATCHES := eco/revb_rtl.patch eco/revb_tb.patch
+
+.PHONY: revb-rtl revb-synth revb revb-equiv
+
+revb-rtl: $(REVB)/patched.stamp
+
+$(REVB)/patched.stamp: $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/cells/*.v) $(REVB_PATCHES)
+	rm -rf $(REVB)/rtl $(REVB)/tb
+	mkdir -p $(REVB)
+	cp -r rtl tb $(REVB)/
+	for patch in $(REVB_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(REVB) < $$patch || exit 1; done
+	touch $@
+
+# Sign-off proves the ECO's netlist against this synthesis of the patched RTL.
+revb-synth: revb-rtl
+	$(MAKE) --no-print-directory synth RESULTS=$(REVB_RESULTS) RTL_DIR=$(REVB)/rtl
+
+# The base revision is brought up to date first, and the ECO's own stages then run in a make of
+# their own, so that none of the base revision's rules sees the rev B folder.
+revb: revb-synth $(ECO_BASE)/6_final.odb
+	$(MAKE) --no-print-directory $(REVB_RESULTS)/6_final.gds
+
+# The synthesis above runs in a make whose RESULTS is the rev B folder, where the flow's own rules
+# stand for these targets.
+ifneq ($(RESULTS),$(REVB_RESULTS))
+REVB_STAGES := $(addprefix $(REVB_RESULTS)/,eco.stamp 6_final.odb gds.stamp 6_final.gds)
+$(REVB_STAGES): RESULTS := $(REVB_RESULTS)
+$(REVB_STAGES): LOGS := $(REVB_RESULTS)/logs
+
+ECO_INPUTS = $(ECO_BASE)/6_final.odb $(FLOW_COMMON) flow/eco_revb.tcl $(SDC_FILE)
+$(REVB_RESULTS)/eco.stamp: FORCE
+	$(call stamp,eco,$(ECO_INPUTS))
+$(REVB_RESULTS)/6_final.odb: $(REVB_RESULTS)/eco.stamp
+	@mkdir -p $(LOGS)
+	ECO_BASE=$(ECO_BASE) $(call LAYOUT,6_final,flow/eco_revb.tcl)
+	@grep '^ECO cells' $(LOGS)/6_final.log
+
+$(REVB_RESULTS)/gds.stamp: $(REVB_RESULTS)/6_final.odb FORCE
+	$(call stamp,gds,$(REVB_RESULTS)/6_final.def flow/gds.py)
+$(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/gds.stamp
+	rm -f $@
+	$(KLAYOUT_BATCH) flow/gds.py -rd def=$(REVB_RESULTS)/6_final.def -rd gds=$@ > $(LOGS)/6_gds.log 2>&1
+	@test -s $@ || { grep -v '^Warning' $(LOGS)/6_gds.log | tail -5; exit 1; }
+endif
+
+# Equivalence of rev B's final netlist with the patched RTL, in the same job as the base revision's
+REVB_EQUIV := $(REVB_RESULTS)/equiv
+# The patched RTL is given to this recipe alone (private), so that the base revision's synthesis,
+# which revb brings up to date, keeps the committed RTL.
+revb-equiv: private RTL_FILES = $(sort $(wildcard $(REVB)/rtl/*.sv))
+revb-equiv: revb
+	rm -rf $(REVB_EQUIV) && mkdir -p $(REVB_EQUIV)/in
+	$(call EQUIV_REFERENCE,$(REVB_EQUIV))
+	$(PYTHON) flow/drop_ports.py $(REVB_RESULTS)/6_final.v $(REVB_EQUIV)/in/netlist.v --port scan_out
+	$(call EQUIV_JOB,$(REVB_EQUIV))
+	@start=$$(date +%s); ($(call EQUIV,$(REVB_EQUIV))); status=$$?; \
+	grep -m 1 -i 'verdict' $(REVB_EQUIV)/run.log || tail -n 5 $(REVB_EQUIV)/run.log; \
+	echo "equivalence: exit $$status after $$(($$(date +%s) - start)) s"; exit $$status
+
+# Continuous integration
+# Every check works in a build/ci_* folder of its own. "make ci" goes on past a failed check and
+# counts them at the end.
+
+.PHONY: ci lint model-check signoff-ci lanes-test ci-flow check-flow-bad ci-equiv ci-early scan-sim reset-x
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_MODELS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CLOCK_GATE_MODEL := tb/cells/sg13g2_slgcp_1.v
+FINAL := $(RESULTS)/6_final
+MODES := func shift
+
+CI_STEPS := lint model-check signoff-ci lanes-test ci-flow check-flow-bad ci-equiv ci-early check-floorplan \
+	check-floorplan-bad scan-sim reset-x
+
+ci:
+	@passed=0; failed=0; failures=; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+		else failed=$$((failed + 1)); failures="$$failures $$step"; result=FAILED; fi; \
+		echo "== $$step $$result after $$(($$(date +%s) - start)) s"; \
+	done; \
+	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+lint:
+	$(LINT) $(RTL_FILES) $(CLOCK_GATE_MODEL) $(SRAM_MODELS)
+
+model-check:
+	$(PYTHON) model/jd_model.py --check
+	$(PYTHON) model/gen_cases.py --check
+
+# Sign-off's checks of the sources and the bench
+# Mutants join once every run of the bench passes: CI_MUTANTS = mutants then.
+CI_MUTANTS :=
+CI_SIGNOFF_ONLY := lock,design,bench$(if $(CI_MUTANTS),$(comma)$(CI_MUTANTS))
+
+# verdict(log): the sign-off run's exit status and its SIGNOFF line
+define verdict
+	status=$$?; tail -n 1 $(1); \
+	test $$status -eq 0 && tail -n 1 $(1) | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) '
+endef
+
+signoff-ci:
+	@mkdir -p build
+	@signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF_ONLY) --out build/signoff_ci > build/signoff_ci.log 2>&1; \
+	$(call verdict,build/signoff_ci.log)
+
+ci-early: $(RESULTS)/3_3_place.odb
+	@signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place.def --out build/signoff_early \
+		> build/signoff_early.log 2>&1; \
+	$(call verdict,build/signoff_early.log)
+
+# LANES beyond the built two, on the RTL
+CI_LANES := build/ci_lanes
+LANES_TB := tb/jd_tb_pkg.sv tb/jd_tb_downlink.sv tb/jd_tb_link.sv tb/jd_tb_model.sv tb/jd_tb_output.sv \
+	tb/jd_tb_regs.sv tb/jd_lanes_tb.sv
+lanes-test:
+	@test -f tb/jd_lanes_tb.sv || { echo "tb/jd_lanes_tb.sv is missing"; exit 1; }
+	rm -rf $(CI_LANES) && mkdir -p $(CI_LANES)
+	for lanes in 3 4; do \
+		$(call SIM_BUILD_RTL,$(CI_LANES)/lanes$$lanes,jd_lanes_tb,$$lanes,$(LANES_TB) $(RTL_FILES) $(CLOCK_GATE_MODEL) $(SRAM_MODELS)); \
+		$(CI_LANES)/lanes$$lanes/jd_lanes_tb +seed=1 > $(CI_LANES)/lanes$$lanes.run.log 2>&1; status=$$?; \
+		grep -v '^- ' $(CI_LANES)/lanes$$lanes.run.log | tail -n 3; \
+		test $$status -eq 0 && grep -q '^BENCH PASS' $(CI_LANES)/lanes$$lanes.run.log \
+			&& ! grep -q 'BENCH FAIL' $(CI_LANES)/lanes$$lanes.run.log || exit 1; \
+	done
+
+# Routed design
+# Constraints, endpoints, macros, supplies, wires and slack of the final database in each mode, with
+# the router's DRC report; signoff/pending may list slack and DRC misses.
+CI_FLOW := build/ci_flow
+ci-flow: $(FINAL).odb
+	rm -rf $(CI_FLOW) && mkdir -p $(CI_FLOW)
+	for mode in $(MODES); do \
+		CHECKS=$(CI_FLOW) CHECK_MODE=$$mode SDC_FILE=constraints/$$mode.sdc \
+			$(call LAYOUT_CHECK,$(CI_FLOW)/$$mode.log,flow/check_routed.tcl); \
+	done
+	@$(PYTHON) flow/check_routed.py --checks $(CI_FLOW) --modes $(MODES) --drc $(RESULTS)/5_2_route_drc.rpt \
+		--pending signoff/pending --design $(DESIGN) > $(CI_FLOW)/verdict.txt; \
+	status=$$?; cat $(CI_FLOW)/verdict.txt; exit $$status
+
+# The check must reject a broken copy of the final database and a broken SDC, each for its own
+# reason, and a missing or unreadable report.
+CI_FLOW_BAD := build/ci_flow_bad
+FLOW_BAD_ITEMS := sdc constrained extraction slack placement macros supply unrouted drc reports
+check-flow-bad: $(FINAL).odb
+	rm -rf $(CI_FLOW_BAD) && mkdir -p $(CI_FLOW_BAD)
+	BROKEN=$(CI_FLOW_BAD) $(call LAYOUT_CHECK,$(CI_FLOW_BAD)/break.log,tests/cases/break_routed.tcl)
+	RESULTS=$(CI_FLOW_BAD) CHECKS=$(CI_FLOW_BAD) CHECK_MODE=func \
+		$(call LAYOUT_CHECK,$(CI_FLOW_BAD)/func.log,flow/check_routed.tcl)
+	CHECKS=$(CI_FLOW_BAD) CHECK_MODE=bad SDC_FILE=tests/cases/bad_routed.sdc \
+		$(call LAYOUT_CHECK,$(CI_FLOW_BAD)/bad.log,flow/check_routed.tcl)
+	echo "not a marker" >> $(CI_FLOW_BAD)/5_2_route_drc.rpt
+	@$(PYTHON) flow/check_routed.py --checks $(CI_FLOW_BAD) --modes func bad absent \
+		--drc $(CI_FLOW_BAD)/5_2_route_drc.rpt --pending signoff/pending --design $(DESIGN) \
+		> $(CI_FLOW_BAD)/verdict.txt; test $$? -eq 1 || { cat $(CI_FLOW_BAD)/verdict.txt; exit 1; }
+	@for item in $(FLOW_BAD_ITEMS); do \
+		grep -q "^FAIL $$item:" $(CI_FLOW_BAD)/verdict.txt || { cat $(CI_FLOW_BAD)/verdict.txt; echo "not detected: $$item"; exit 1; }; \
+	done
+	@echo "broken layout and constraints rejected for: $(FLOW_BAD_ITEMS)"
+
+# Equivalence of the final netlist with the RTL
+CI_EQUIV := build/ci_equiv
+EQUIV_LIBERTY := $(CELL_LIBERTY) $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+ci-equiv: $(FINAL).odb
+	rm -rf $(CI_EQUIV) && mkdir -p $(CI_EQUIV)/in
+	$(call EQUIV_REFERENCE,$(CI_EQUIV))
+	$(PYTHON) flow/drop_ports.py $(FINAL).v $(CI_EQUIV)/in/netlist.v --port scan_out
+	$(call EQUIV_JOB,$(CI_EQUIV))
+	@start=$$(date +%s); ($(call EQUIV,$(CI_EQUIV))); status=$$?; \
+	grep -m 1 -i 'verdict' $(CI_EQUIV)/run.log || tail -n 5 $(CI_EQUIV)/run.log; \
+	echo "equivalence: exit $$status after $$(($$(date +%s) - start)) s"; exit $$status
+
+# Scan shift through every chain of the final netlist, which must fail on a copy with one chain cut
+CI_SCAN := build/ci_scan
+SCAN_SOURCES = tests/jd_scan_tb.sv $(CI_SCAN)/cells.v $(CLOCK_GATE_MODEL) $(SRAM_MODELS) -I$(CI_SCAN)
+scan-sim: $(FINAL).odb
+	rm -rf $(CI_SCAN) && mkdir -p $(CI_SCAN)
+	$(call CELL_MODELS,$(CELL_LIBERTY),$(CI_SCAN)/cells.v)
+	$(PYTHON) tests/scan_chains.py $(FINAL).v --header $(CI_SCAN)/chains.svh --log $(LOGS)/3_2_stitch.log \
+		--cut 3 --copy $(CI_SCAN)/cut.v
+	$(call SIM_BUILD,$(CI_SCAN)/final,jd_scan_tb,$(FINAL).v $(SCAN_SOURCES))
+	$(CI_SCAN)/final/jd_scan_tb $(SIM_RUN_ARGS) > $(CI_SCAN)/final.run.log 2>&1; status=$$?; \
+	grep -v "^- " $(CI_SCAN)/final.run.log; test $$status -eq 0 && grep -q '^SCAN PASS' $(CI_SCAN)/final.run.log
+	$(call SIM_BUILD,$(CI_SCAN)/cut,jd_scan_tb,$(CI_SCAN)/cut.v $(SCAN_SOURCES))
+	@if $(CI_SCAN)/cut/jd_scan_tb $(SIM_RUN_ARGS) > $(CI_SCAN)/cut.run.log 2>&1; then \
+		echo "the cut chain was not caught"; exit 1; fi
+	@grep -m 1 'SCAN FAIL' $(CI_SCAN)/cut.run.log && echo "cut chain caught"
+
+# Control outputs known after reset, from X, which must fail on a copy with dm_valid's reset removed
+CI_RESET := build/ci_reset
+RESET_SOURCES = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SRAM_MODELS)
+reset-x: $(FINAL).odb
+	rm -rf $(CI_RESET) && mkdir -p $(CI_RESET)
+	$(PYTHON) tests/tie_pin.py $(FINAL).v $(CI_RESET)/unreset.v --instance 'u_output_unit.dm_valid$$*' --pin RESET_B
+	for netlist in $(FINAL).v $(CI_RESET)/unreset.v; do echo tests/jd_reset_tb.sv $$netlist $(RESET_SOURCES) \
+		| tr ' ' '\n' > $(CI_RESET)/$$(basename $$netlist .v).f; done
+	$(call SIMULATE_X,$(CI_RESET)/6_final.f,jd_reset_tb,$(CI_RESET)/6_final.log); status=$$?; \
+	tail -n 2 $(CI_RESET)/6_final.log; test $$status -eq 0 && grep -q '^RESET PASS' $(CI_RESET)/6_final.log
+	@if $(call SIMULATE_X,$(CI_RESET)/unreset.f,jd_reset_tb,$(CI_RESET)/unreset.log); then \
+		echo "the missing reset was not caught"; exit 1; fi
+	@grep -m 1 'RESET FAIL' $(CI_RESET)/unreset.log && echo "missing reset caught"

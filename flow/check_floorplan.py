@@ -2,6 +2,7 @@
 """Holds a placed DEF and the layout settings to the floorplan and scan targets."""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -12,6 +13,9 @@ ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1",
 SCAN_MASTERS = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOPS = re.compile(r"^sg13g2_dfrbp")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK"}
+# The specification allows an aspect of 1.5 to 1.7, and the outline is held well inside it.
+ASPECT = (1.55, 1.65)
+UTILIZATION_TOLERANCE = 0.02
 
 
 def read_settings(path):
@@ -124,6 +128,42 @@ def overlap(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
 
 
+def core_box(design, row_height):
+    units = design["units"]
+    rows = design["rows"]
+    if not rows:
+        return 0.0, 0.0, 0.0, 0.0
+    x0 = min(x for x, _, _ in rows) / units
+    x1 = max(x for _, _, x in rows) / units
+    y0 = min(y for _, y, _ in rows) / units
+    y1 = max(y for _, y, _ in rows) / units + row_height
+    return x0, y0, x1, y1
+
+
+def check_start(design, settings, sizes, check):
+    """Utilization of the floorplan after the scan swap, as the cells over the core less the macros with halos."""
+    unknown = sorted({c["master"] for c in design["components"].values() if c["master"] not in sizes})
+    if unknown:
+        check.item("starting_utilization", False, "no size for " + " ".join(unknown[:5]))
+        return
+    halo = float(settings["floorplan.halo"])
+    row_height = float(settings["floorplan.row_height"])
+    x0, y0, x1, y1 = core_box(design, row_height)
+    core = (x1 - x0) * (y1 - y0)
+    cells = macros = 0.0
+    for component in design["components"].values():
+        width, height = sizes[component["master"]]
+        if component["master"].startswith("RM_IHPSG13"):
+            macros += (width + 2 * halo) * (height + 2 * halo)
+        elif not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            cells += width * height
+    target = float(settings["floorplan.utilization"])
+    utilization = cells / (core - macros) if core > macros else 1.0
+    check.item("starting_utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+               f"{100 * utilization:.1f}% (target {100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}), "
+               f"cells {cells:.0f} um2, core {core:.0f} um2, macros with halos {macros:.0f} um2")
+
+
 def check(design, settings, sizes, check):
     units = design["units"]
     die = [value / units for value in design["die"]]
@@ -136,7 +176,7 @@ def check(design, settings, sizes, check):
     # Outline
     area = die_w * die_h
     aspect = die_w / die_h
-    check.item("outline", area < 7.0e6 and 1.5 <= aspect <= 1.7,
+    check.item("outline", area < 7.0e6 and ASPECT[0] <= aspect <= ASPECT[1],
                f"die {die_w:.1f} x {die_h:.1f} um, {area / 1e6:.3f} mm2, aspect {aspect:.3f}")
 
     # Utilization
@@ -184,24 +224,40 @@ def check(design, settings, sizes, check):
                 if overlap((rx0 / units, ry / units, rx1 / units, ry / units + row_height), (x0 - halo + 0.01, y0 - halo + 0.01, x1 + halo - 0.01, y1 + halo - 0.01)) > 0]
     check.item("halo_rows", not row_hits, "rows are cut around every macro" if not row_hits else "rows under " + row_hits[0])
 
-    # Spine, corridor and the write-back room
+    # Spine and the write-back room
     middle = (die[0] + die[2]) / 2
     spine = float(settings["floorplan.spine"])
     in_spine = [name for name, (x0, y0, x1, y1) in boxes.items() if x1 > middle - spine / 2 + 0.01 and x0 < middle + spine / 2 - 0.01]
     check.item("spine", not in_spine, f"no macro within the {spine:g} um spine" if not in_spine else "macro in the spine: " + in_spine[0])
     stores = [boxes[name] for name, macro in macros.items() if macro["master"] == store]
+    width = float(settings["floorplan.writeback_width"])
     depth = float(settings["floorplan.writeback_depth"])
     room = []
     for x0, y0, x1, y1 in stores:
-        region = (x0, y1 + halo, x1, y1 + halo + depth)
-        capped = any(abs(b[1] / units - x0) < 1 and abs(b[2] / units - region[1]) < 1 and b[0] <= float(settings["floorplan.writeback_density"])
-                     for b in design["blockages"])
+        center = (x0 + x1) / 2
+        region = (center - width / 2, y1 + halo, center + width / 2, y1 + halo + depth)
+        capped = any(abs(b[1] / units - region[0]) < 1 and abs(b[2] / units - region[1]) < 1
+                     and b[0] <= float(settings["floorplan.writeback_density"]) for b in design["blockages"])
         used = sum(overlap(box_of(c, sizes, units), region) for c in cells.values() if c["x"] is not None and c["master"] in sizes)
-        free = (region[2] - region[0]) * (region[3] - region[1]) - used
+        free = width * depth - used
         room.append((capped, free))
     need = float(settings["floorplan.writeback_free_area"])
     check.item("writeback_room", bool(room) and all(capped and free >= need for capped, free in room),
                ", ".join(f"{'capped' if capped else 'uncapped'} {free:.0f} um2 free" for capped, free in room) + f" (need {need:g})")
+
+    # Pass-through corridor
+    row_height = float(settings["floorplan.row_height"])
+    core = core_box(design, row_height)
+    band_top = core[1] + math.ceil(float(settings["floorplan.south_band"]) / row_height - 1e-6) * row_height
+    blocking = [name for name, (x0, y0, x1, y1) in boxes.items() if y0 - halo < band_top - 0.01]
+    passing = {name: pin for name, pin in design["pins"].items() if name.startswith(("dl_west_", "dl_east_"))}
+    strays = [name for name, pin in passing.items() if pin["y"] is None or not die[1] <= pin["y"] / units <= band_top]
+    problems = [f"{name} in the south band" for name in blocking[:2]] + [f"{name} outside it" for name in strays[:2]]
+    if not passing:
+        problems.append("no pass-through pins")
+    check.item("corridor", not problems,
+               f"{len(passing)} pass-through pins in the south band of {band_top - core[1]:.1f} um, which holds no macro or halo"
+               if not problems else "; ".join(problems))
 
     # Pin sides and layers
     top_layer = ROUTING_LAYERS.index("Metal5")
@@ -335,7 +391,8 @@ def check(design, settings, sizes, check):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan after the scan swap")
     parser.add_argument("--settings", required=True)
     arguments = parser.parse_args()
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -343,9 +400,9 @@ def main():
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
     lefs += [os.path.join(kit, "sg13g2_sram", "lef", settings[key] + ".lef") for key in ("response_macro", "bank_macro", "store_macro")]
     sizes = read_lef_sizes(lefs)
-    design = read_def(arguments.def_file)
     checker = Checker()
-    check(design, settings, sizes, checker)
+    check_start(read_def(arguments.floorplan_def), settings, sizes, checker)
+    check(read_def(arguments.def_file), settings, sizes, checker)
     print(f"{checker.failures} failed")
     return 1 if checker.failures else 0
 

@@ -31,3 +31,4 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 save_stage 2_3_pdn
+save_def 2_3_pdn

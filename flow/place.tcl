@@ -44,6 +44,13 @@ switch $::env(PLACE_STEP) {
             foreach group [$region getGroups] { odb::dbGroup_destroy $group }
             odb::dbRegion_destroy $region
         }
+
+        # Port buffers
+        # Every switching port gets a buffer of its own beside its pin. On the pass-through's inputs,
+        # whose first stage sits at the pins, it is also the delay that hold repair can build on.
+        buffer_ports -inputs -outputs
+        detailed_placement
+
         estimate_parasitics -placement
         repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
         report_stage 3_3_before_repair

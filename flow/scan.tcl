@@ -177,6 +177,11 @@ proc scan_stitch_chains {} {
         set old [$port getNet]
         if {$old ne "NULL"} {
             $port disconnect
+            # Synthesis can give the shared tie-low net the name of a scan output. Left so, the
+            # written netlist joins it to that port again and the port gets two drivers.
+            if {[$old getName] eq [$port getName]} {
+                $old rename "scan_out_tie_low"
+            }
             if {[llength [$old getBTerms]] == 0} {
                 set readers 0
                 foreach iterm [$old getITerms] { if {[$iterm isInputSignal]} { incr readers } }

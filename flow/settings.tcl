@@ -3,7 +3,7 @@
 # Design and kit
 set design jd_solver
 set results $::env(RESULTS)
-set threads 8
+set threads $::env(THREADS)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 # The layout uses the technology and cell views that sign-off reads, which are the flow platform's;
@@ -18,11 +18,14 @@ set sdc_file $::env(SDC_FILE)
 
 # Corners
 # The macros have no -40 C view, so their fast Liberty at -55 C stands in at the fast corner.
+# The typical corner serves only the hand-off views.
 set corners {slow fast}
 set corner_libs(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set corner_libs(typical) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 set corner_libs(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach macro $macros {
     lappend corner_libs(slow) $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    lappend corner_libs(typical) $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
     lappend corner_libs(fast) $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
 }
 set rc_file $platform/setRC.tcl
@@ -36,22 +39,21 @@ set dont_use {
 }
 
 # Floorplan
-# Utilization is the synthesized cell area over the core less the macros and their halos. The core
-# keeps the aspect ratio and grows past that utilization only where the macro rows need the width.
+# Utilization is the cell area after the scan swap over the core less every macro with its halo on
+# all four sides. The core keeps the aspect ratio, and the south band is also the pass-through's
+# corridor.
 set floorplan(utilization) 0.60
 set floorplan(aspect) 1.6
 set floorplan(margin_x) 20.16
 set floorplan(margin_y) 22.68
 set floorplan(halo) 20.0
 set floorplan(spine) 150.0
-set floorplan(corridor) 60.0
 set floorplan(south_band) 100.0
-# A bank row has a routing channel between its two banks and one at the core's edge, so that wires
-# between a lane's channel and the band above it need not run round the whole row.
-set floorplan(bank_gap) 40.0
-set floorplan(outer_gap) 40.0
 set floorplan(row_height) 3.78
 set floorplan(site_width) 0.48
+
+# Bank 1's wrapper and the wires that leave it sit between a lane's two banks.
+set floorplan(bank_channel) 80.0
 
 # Nets of more pins than this do not carry a lane's label to the gates they join.
 set floorplan(label_fanout) 24
@@ -59,8 +61,9 @@ set floorplan(label_fanout) 24
 # Write-back room
 # The change order adds about 35 cells a lane beside each store's pin edge, so a strip there gets a
 # density cap. The placer leaves the whole strip empty, which the check accepts.
+set floorplan(writeback_width) 100.0
 set floorplan(writeback_depth) 20.0
-set floorplan(writeback_density) 70
+set floorplan(writeback_density) 50
 set floorplan(writeback_free_area) 1000
 
 # Placed utilization
@@ -132,3 +135,8 @@ set route(antenna_rounds) 3
 # Finishing
 # Decap cells break the kit's M1.b rule, so the rows are filled with plain fill cells only.
 set finish(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Hand-off views
+# The extraction rules are nominal only, so the slow and fast views take sign-off's largest and
+# smallest capacitance, 12% over and under the nominal.
+set handoff(capacitance) {slow 1.12 typical 1.0 fast 0.88}

@@ -6,3 +6,7 @@ bank gaps 40/40,Lane bands and bank-row gaps,2,detailed route,-1.784,-3.495,0.02
 lane regions,Lane bands and bank-row gaps,2,detailed route,0.602,0.000,0.014,0,0,4867759
 sign-off views,Layout on sign-off's views,2,detailed route,0.373,0.000,0.030,0,0,4867759
 scan_en tree kept,Layout on sign-off's views,2,detailed route,1.092,0.000,0.013,0,0,4867759
+stacked banks without pockets,Floorplan at 60% with stacked banks,2,global route,0.602,0.000,0.011,0,,4558869
+banks facing,Floorplan at 60% with stacked banks,2,global route,0.912,0.000,0.100,0,,4558869
+stacked banks with pockets,Floorplan at 60% with stacked banks,2,detailed route,0.916,0.000,0.046,0,0,4558869
+rev B ECO,Rev B on the routed layout,2,detailed route,1.093,0.000,0.013,,0,4867759

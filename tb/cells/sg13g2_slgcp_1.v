@@ -1,6 +1,6 @@
 // Simulation model of the kit's clock-gate cell for the project's own runs.
-// The kit's Verilog model builds the latch from a user-defined primitive that
-// Verilator and the four-state simulator do not compile; sign-off brings its own.
+// The kit's model builds its latch from a user-defined primitive that the
+// two simulators used here do not compile. Sign-off brings its own model.
 module sg13g2_slgcp_1 (
   output GCLK,
   input  GATE,

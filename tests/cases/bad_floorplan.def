@@ -1,10 +1,10 @@
-# Placed layout that breaks the floorplan and scan targets, for flow/check_floorplan.py
+# Layout that breaks the floorplan and scan targets, for flow/check_floorplan.py as the floorplan and the placed DEF
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN jd_solver ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 3263040 2056320 ) ;
+DIEAREA ( 0 0 ) ( 3263040 2120160 ) ;
 ROW ROW_0 CoreSite 20160 22680 N DO 6712 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 20160 26460 FS DO 6712 BY 1 STEP 480 0 ;
 ROW ROW_300 CoreSite 20160 1156680 N DO 6712 BY 1 STEP 480 0 ;

@@ -1,0 +1,67 @@
+# Hand-off views of the final layout: the abstract, the constraints of each mode, and the parasitics and
+# timing model of each corner
+
+source [file join [file dirname [info script]] load.tcl]
+
+set views $results/handoff
+
+proc read_corner {corner} {
+    global corner_libs
+    define_corners $corner
+    foreach lib $corner_libs($corner) {
+        read_liberty $lib
+    }
+}
+
+switch $::env(HANDOFF_STEP) {
+    abstract {
+        read_db $results/6_final.odb
+        write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    }
+    constraints {
+        set mode $::env(HANDOFF_MODE)
+        read_corner slow
+        read_db $results/6_final.odb
+        read_spef $views/${design}_slow.spef
+        set ::clock_tree_built 1
+        read_sdc constraints/$mode.sdc
+        write_sdc $views/${design}_$mode.sdc
+    }
+    corner {
+        set corner $::env(HANDOFF_CORNER)
+        read_corner $corner
+        read_db $results/6_final.odb
+
+        # Parasitics
+        # The nominal extraction is scaled through the file's capacitance unit.
+        extract_parasitics -ext_model_file $rcx_rules
+        set nominal $views/${design}_$corner.nominal.spef
+        write_spef $nominal
+        set spef $views/${design}_$corner.spef
+        set in [open $nominal]
+        set out [open $spef w]
+        set scaled 0
+        while {[gets $in line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+                puts $out "*C_UNIT [expr {$value * [dict get $handoff(capacitance) $corner]}] $unit"
+                set scaled 1
+                break
+            }
+            puts $out $line
+        }
+        fcopy $in $out
+        close $in
+        close $out
+        file delete $nominal
+        if {!$scaled} { error "$nominal has no capacitance unit" }
+        read_spef $spef
+
+        # Timing model
+        # The constraints have no driving cells, which the model would count into every arc.
+        set ::clock_tree_built 1
+        read_sdc $views/model.sdc
+        report_worst_slack -max -digits 3
+        report_worst_slack -min -digits 3
+        write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+    }
+}
