@@ -7,8 +7,8 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Every row below is a fault shown with a failing case. R1 to R8 come
 from the review of the first plan, R9 to R13 from a second review of the
 specification, and R14 to R20 from checking the specification against its own
-figures while the floorplan and budgets were derived. A fix marked open is not
-yet in the specification.
+figures while the floorplan and budgets were derived. R21 comes from the first
+synthesis of the full RTL. A fix marked open is not yet in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +23,9 @@ yet in the specification.
      - The front end sent responses(c), field 0(c), field 1(c). A store has one
        waiting area, so field 1(c) waited on the link until field 0(c) had
        passed sweep 0, and the responses of c+1 waited behind it. The
-       correlator idled about 8,600 cycles a carrier-sector, and at the unit
-       limits a subframe took about 625,200 cycles against 625,000.
+       correlator idled about 8,600 cycles a carrier-sector, and at LANES = 4
+       and the unit limits a subframe took about 625,200 cycles against
+       625,000.
      - serious
      - The front end sends responses(c), field 0(c), field 1(c-1), and antenna
        0 of c+1 loads behind antenna 7 of c.
@@ -79,15 +80,15 @@ yet in the specification.
      - minor
      - Records for carrier-sectors at or above ``2 x LANES`` are accepted,
        dropped and counted.
-     - Runs at LANES = 2 and 3 that send such records.
+     - Runs at LANES = 2, 3 and 4 that send such records.
    * - R8
      - The bands added to 1,960 um in a die of 1,950 um with no core margin.
        The two-port read left about 0.4 ns for the wire, not 0.6 ns, and the
        data hold into the macros was understated.
      - minor
-     - The die is 3.1 x 1.98 mm with margins, and the read path and hold
-       figures are restated from the Liberty files (specification, section
-       Read paths).
+     - The outline has a margin on every side (specification, section
+       Outline), and the read path and hold figures are restated from the
+       Liberty files (specification, section Read paths).
      - The placed timing report of every macro read path, kept in a run
        record.
    * - R9
@@ -134,12 +135,11 @@ yet in the specification.
        and its steady-state interval becomes 17,200. At LANES = 2 the interval
        is about 33,000 whatever the correlator does.
      - moderate
-     - The lane is planned to 34,000 cycles a field (specification, section
-       Steady state and the subframe). Open: at LANES = 2 and 3 the timeslot
-       figure has to be the correlator's own busy time (CORR_MAX), not the
-       interval.
-     - The workload run's field and timeslot figures at LANES = 4, and
-       CORR_MAX.
+     - The lane is held to 34,000 cycles a field (specification, section
+       Steady state and the subframe). At LANES = 2 and 3 the timeslot figure
+       is the correlator's own busy time (CORR_MAX), not the interval.
+     - The workload run at LANES = 2, with 32,946 cycles a field and 16,632
+       in CORR_MAX.
    * - R15
      - Antenna 7 of c is cut short by an early ``fe_sop``, and antenna 0 of
        c+1 follows. No rule broke the set of c, so its bank stayed claimed and
@@ -186,3 +186,14 @@ yet in the specification.
      - minor
      - Open. Proposed wording: counters saturate, except FIELDS, which wraps.
      - None yet.
+   * - R21
+     - The first synthesis of the full RTL gave 143,873 instances at
+       LANES = 4. A lane came to about 28,700 instances against the plan's
+       17,000, mostly its two complex MACs, the write-back's scaling, the
+       window and the coefficient cache, so four lanes far exceeded the
+       block's target of about 100,000.
+     - moderate
+     - LANES = 2 (86,512 synthesized instances). The block serves four
+       carrier-sectors with eight macros, and the RTL keeps the parameter
+       for 2 to 4.
+     - The run record *First synthesis and the choice of LANES*.

@@ -134,7 +134,10 @@ Schedule
 --------
 
 ``model/schedule.py`` is an event model of the units at their limits, for
-``LANES = 4`` and one subframe (three timeslots of eight carrier-sectors).
+``LANES = 4`` and one subframe (three timeslots of eight carrier-sectors). It
+checks the link order where the correlator is busiest. The block is built with
+``LANES = 2``, where the lanes set the pace, and its figures come from the
+workload run (specification, section Steady state and the subframe).
 Each response record takes 497 cycles (two buffer writes a beat) into the
 antenna's half of the ping-pong buffer, which frees when the correlator has
 finished that antenna. The correlator takes an eighth of its figure per
@@ -201,16 +204,17 @@ Random bursts are drawn as in the comparison at 3 dB, and the loading table is
 ==========  =====  ===========  ========  =====  ====  =========  ==================================================
 case        LANES  link beats   records   drops  lost  bytes      contents
 ==========  =====  ===========  ========  =====  ====  =========  ==================================================
-workload    4      56,304       16,896    0      0     1,008,730  one subframe, 24 carrier-sector timeslots, new
+workload    2      28,152       8,448     0      0     504,657    one subframe, 12 carrier-sector timeslots, new
                                                                   channel for each
-short       4      4,692        1,408     0      0     84,373     carrier-sectors 0 and 1
-zero_code   4      4,692        1,408     0      0     84,794     code 5 with zero responses and zero loading, then
+short       2      4,692        1,408     0      0     84,373     carrier-sectors 0 and 1
+zero_code   2      4,692        1,408     0      0     84,794     code 5 with zero responses and zero loading, then
                                                                   a full-scale carrier-sector
-mask        4      2,346        704       0      0     51,612     mask 0xF0F5, with the change order's records
+mask        2      2,346        704       0      0     51,612     mask 0xF0F5, with the change order's records
 lanes2      2      12,156       2,816     12     0     207,436    records for carrier-sectors 4, 5 and 15 between
                                                                   the served ones
 lanes3      3      16,848       4,224     12     0     291,448    records for carrier-sectors 6, 7 and 15
-malformed   4      9,080        1,760     8      1     150,940    cut record, unknown kind, refused fields, a lost
+lanes4      4      21,540       5,632     12     0     375,460    records for carrier-sectors 8, 9 and 15
+malformed   2      9,080        1,760     8      1     150,940    cut record, unknown kind, refused fields, a lost
                                                                   field
 ==========  =====  ===========  ========  =====  ====  =========  ==================================================
 
@@ -230,7 +234,8 @@ and the cases avoid the doubtful ones except where noted.
 * A record already dropped at its header (unknown kind, carrier-sector at or
   above ``2 x LANES``, refused) is counted once, also when a header cuts it.
   Such records have no other effect, so they neither break a set nor release a
-  bank (``lanes2`` and ``lanes3`` place them between complete sets).
+  bank (``lanes2``, ``lanes3`` and ``lanes4`` place them between complete
+  sets).
 * Antennas of a broken set that arrive later are each dropped and counted, and
   so are the set's field records (used in ``malformed``).
 * A set that is broken before its bank completes loses no fields, because no

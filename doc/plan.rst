@@ -1,16 +1,19 @@
 Mirpur-JD joint-detection solver: specification
 ================================================
 
-The block solves the TD-SCDMA uplink joint-detection system for the eight
+The block solves the TD-SCDMA uplink joint-detection system for four
 carrier-sectors of an eight-antenna site. For each burst it forms the
 correlation blocks R0 (diagonal) and R1 (first upper off-diagonal) from the
 combined code-and-channel responses, computes the loaded diagonal reciprocals,
 and runs four Gauss-Seidel sweeps over the 352 unknowns of each of the burst's
 two data fields. The soft symbols of the final sweep leave on the output link.
 
-The top level is ``jd_solver`` with one parameter, ``LANES`` (2 to 4, default
-4). Carrier-sector ``c`` belongs to lane ``c mod LANES`` and to coefficient bank
-``c div LANES`` of that lane, so the block serves ``2 x LANES`` carrier-sectors.
+The top level is ``jd_solver`` with one parameter, ``LANES``. Carrier-sector
+``c`` belongs to lane ``c mod LANES`` and to coefficient bank ``c div LANES``
+of that lane, so the block serves ``2 x LANES`` carrier-sectors. The
+architecture allows 2 to 4 lanes, and the block is built with ``LANES = 2``,
+the RTL default, which was set from the first synthesis (see Memories). It
+therefore serves carrier-sectors 0 to 3 with eight macros.
 Everything seen at the ports is specified in the interface specification.
 This page holds the internal formats, memory maps and schedules that the
 reference model fixes bit for bit, and the floorplan, clocking and budgets
@@ -190,9 +193,10 @@ correlator runs 6 R0 off-diagonal tiles of 31 x 4 cycles, 4 diagonal tiles of
     6 x 124 + 4 x 93 + 16 x 60 = 744 + 372 + 960 = 2,076 cycles an antenna
     8 x 2,076                                    = 16,608 cycles for eight antennas
 
-That is 392 cycles (2.3%) under the limit of 17,000. Tile switches carry no
-bubbles, because one lost cycle at each of the 26 tile switches of an antenna
-would cost 208 cycles a carrier-sector, half the margin. Antenna ``a + 1``
+That is 392 cycles (2.3%) under the limit of 17,000, and the workload run
+reports 16,632 in CORR_MAX. Tile switches carry no bubbles, because one lost
+cycle at each of the 26 tile switches of an antenna would cost 208 cycles a
+carrier-sector, half the margin. Antenna ``a + 1``
 loads into one macro while antenna ``a`` is read from the other, and antenna 0
 of the next carrier-sector loads behind antenna 7, so in steady state the
 correlator does not wait for the link.
@@ -216,9 +220,9 @@ a row and 16 at the edges::
 A field takes at most 34,500 cycles including code changes and pipeline fill,
 which leaves 1,732. A code change costs about four cycles (see the store port
 below), some 256 over the 64 codes of a field, and filling the window and the
-coefficient cache at the start of a field about 50, so we expect about 33,070
-cycles a field (plan estimate). The steady state below sets a tighter limit of
-34,000.
+coefficient cache at the start of a field about 50, which gives about 33,070
+cycles a field. The workload run measured 32,946. At LANES = 4 the steady state
+below sets a tighter limit of 34,000.
 
 The product with ``d[n-1][k]`` is taken last in each row, so the write-back of
 row ``n`` is hidden in row ``n + 1``. With its five cycles, ``d[n][k]`` is in
@@ -254,31 +258,42 @@ Steady state and the subframe
 The correlator and the lanes must keep the same pace. In one timeslot the
 correlator handles ``2 x LANES`` carrier-sectors, and each lane solves four
 fields (two carrier-sectors of two fields each). A lane's two banks let the
-correlator run one carrier-sector ahead of it and no further, so at
-LANES = 4 the correlator keeps its own pace only while::
+correlator run one carrier-sector ahead of it and no further, so the
+correlator keeps its own pace only while::
 
-    4 x T_field <= 8 x T_corr,   that is   T_field <= 2 x T_corr
+    4 x T_field <= 2 x LANES x T_corr
 
-With the planned figures the correlator sets the pace, with
-2 x 16,608 - 33,070 = 146 cycles to spare a field. For the correlator's limit
+At LANES = 2 the lanes set the pace. A lane needs 4 x 32,946 = 131,784 cycles
+a timeslot and the correlator 4 x 16,632 = 66,528, so a carrier-sector leaves
+the lanes every 32,946 cycles and the correlator waits for a free bank about
+half the time. The interval between carrier-sectors then measures the lanes,
+so the correlator's timeslot figure is its own busy time for one
+carrier-sector, which CORR_MAX reports (16,632 cycles in the workload run).
+LANES = 3 is paced by the lanes as well, one carrier-sector every
+``2 x T_field / 3`` cycles, about 22,000.
+
+The bound sets the lane's limit for the whole range of the parameter. At
+LANES = 4 it reads ``T_field <= 2 x T_corr``, so for the correlator's limit
 of 17,000 cycles a carrier-sector to hold in steady state, a field must stay
 under 2 x 17,000 = 34,000 cycles. That is tighter than the lane's own limit of
-34,500, and we plan the lane to 34,000. At LANES = 2 or 3 the lanes set the
-pace, one carrier-sector every ``2 x T_field / LANES`` cycles (about 33,000 and
-22,000), so there the correlator's figure can only be its own busy time for one
-carrier-sector, which CORR_MAX reports.
+34,500, and the lane is held to 34,000. The measured figures would leave
+2 x 16,632 - 32,946 = 318 cycles a field there.
 
-A subframe carries three timeslots, so every lane solves 12 fields and the
-correlator 24 carrier-sectors (at LANES = 4). The traffic clears after the
-larger of two sums. When the correlator sets the pace, the last lane solves its
-last two fields after all 24 correlations. When the lanes set it, the last lane
-starts after four correlations and then solves its 12 fields without a gap::
+A subframe carries three timeslots, so at LANES = 2 the correlator handles 12
+carrier-sectors and every lane solves 12 fields. The lanes set the pace, so the
+last lane starts after two correlations and then solves its 12 fields without a
+gap::
 
-    planned:      24 x 16,608 + 2 x 33,070  = 464,732 cycles
-    unit limits:   4 x 17,000 + 12 x 34,500 = 482,000 cycles
+    2 x 16,632 + 12 x 32,946 = 428,616 cycles
 
-Both are under the 625,000 cycles of a 5 ms subframe at 125 MHz, and the
-reciprocals and the last output records add a few hundred cycles. The last
+The reciprocals and the last output records add a few hundred cycles to that,
+and the workload run took 429,110 cycles for its subframe (four
+carrier-sectors in each of three timeslots). At LANES = 4 and the unit limits
+the same sum is 4 x 17,000 + 12 x 34,500 = 482,000 cycles, and the schedule
+model, which is written for LANES = 4 at the unit limits, gives 483,585 (see
+the reference model's description, section Schedule).
+
+All are under the 625,000 cycles of a 5 ms subframe at 125 MHz. The last
 field 1 of a subframe follows the field 1 before it at once (see the interface
 specification, section Front-end link), so the last lane does not wait for
 the next subframe's traffic.
@@ -286,15 +301,18 @@ the next subframe's traffic.
 Budgets
 ~~~~~~~
 
+The figures as built are those of the workload run at LANES = 2 on the RTL and,
+for the layout, of the run record *Floorplan at 60% with stacked banks*.
+
 ================================  ==========================  =====================
-item                              limit                       plan estimate
+item                              limit                       as built
 ================================  ==========================  =====================
-correlator, one carrier-sector    17,000 cycles               16,608 cycles
-lane, one field                   34,500 cycles (34,000 in    about 33,070 cycles
+correlator, one carrier-sector    17,000 cycles               16,632 cycles
+lane, one field                   34,500 cycles (34,000 in    32,946 cycles
                                   steady state, LANES = 4)
-subframe, 24 carrier-sectors      625,000 cycles              about 465,000 cycles
-die                               under 7 mm2, 1.5 to 1.7:1   6.14 mm2, 1.57:1
-two-port read path                8.0 ns                      0.49 ns left
+subframe, 12 carrier-sectors      625,000 cycles              429,110 cycles
+die                               under 7 mm2, 1.5 to 1.7:1   4.559 mm2, 1.583:1
+SRAM read paths, routed           8.0 ns                      +1.21 ns slack or more
 ================================  ==========================  =====================
 
 Number widths
@@ -326,12 +344,21 @@ Memories
 macro                               use               size (um)         count  area (mm2)
 ==================================  ================  ================  =====  ==========
 RM_IHPSG13_2P_512x32_c2_bm_bist     response buffer   685.49 x 219.77   2      0.301
-RM_IHPSG13_1P_256x48_c2_bm_bist     coefficient bank  596.48 x 118.78   8      0.567
-RM_IHPSG13_1P_512x64_c2_bm_bist     iterate store     784.48 x 191.34   4      0.600
-total                                                                   14     1.468
+RM_IHPSG13_1P_256x48_c2_bm_bist     coefficient bank  596.48 x 118.78   4      0.283
+RM_IHPSG13_1P_512x64_c2_bm_bist     iterate store     784.48 x 191.34   2      0.300
+total                                                                   8      0.885
 ==================================  ================  ================  =====  ==========
 
-The sizes are those of the kit's LEF files.
+The sizes are those of the kit's LEF files, and the counts are for LANES = 2.
+Every lane adds two banks and a store, so LANES = 4 would take 14 macros
+(1.468 mm2).
+
+The lane count was set from the first synthesis of the full RTL (run record
+*First synthesis and the choice of LANES*). A lane came to about 28,700
+instances, where the plan had allowed 17,000, and the block to 86,512 at
+LANES = 2, 115,187 at LANES = 3 and 143,873 at LANES = 4. Two lanes come
+closest to the block's target of about 100,000 instances, and the final
+two-lane layout holds 104,159 cells without fill.
 
 Read paths
 ~~~~~~~~~~
@@ -357,18 +384,23 @@ RM_IHPSG13_2P_512x32_c2_bm_bist     6.62 ns         6.45-6.86 ns    6.95 ns  0.4
 At the slowest clock transition in the table (0.595 ns) the two-port takes
 6.72 ns even at the lightest load, 7.06 ns derated, which leaves 0.38 ns. The
 two-port and the store therefore have no room for logic before the capture
-flop, which sits at the pin edge on the same clock branch as the macro.
+flop, which sits at the pin edge. The macros take their clock from a branch of
+their own, about 0.9 ns ahead of the registers at the slow corner (see Clocks,
+resets and scan), and every read gains that much. In the routed layout the
+reads keep +1.21 ns (response buffers) to +2.27 ns (banks) of slack.
 
 The macro inputs have negative setup (-0.07 to -1.27 ns) and a large hold. At
 the fastest transitions in the slow files the hold is 0.85 ns on the address,
 0.37 to 0.41 ns on ``A_WEN``, ``A_REN`` and ``A_MEN``, and 1.08 ns (256x48),
 1.05 ns (512x64) and 1.03 ns (two-port) on the data. It grows with the clock
 transition, to 0.92 ns on the address at 0.19 ns. The wrappers' input flops sit
-beside the pins, so the flow adds delay on about 800 address and data inputs
-(tied bit masks, BIST inputs and unused data bits need none), which the
-negative setup makes free. The fast corner uses the macros' 1.32 V, -55 C files
-with the cells' 1.32 V, -40 C library, the nearest pair in the kit. The macros'
-hold there is 0.34 ns on the address and 0.40 to 0.42 ns on the data.
+beside the pins and see the clock about 0.9 ns after the macros, which covers
+this hold, and the negative setup makes the late launch free. Hold repair
+takes care of what is left. The fast corner uses the macros' 1.32 V, -55 C
+files with the cells' 1.32 V, -40 C library, the nearest pair in the kit. The
+macros' hold there is 0.34 ns on the address and 0.40 to 0.42 ns on the data.
+After routing the worst hold in the block is a bank's data input, at
++0.046 ns at the fast corner.
 
 Units and their interfaces
 --------------------------
@@ -460,10 +492,14 @@ Clocks, resets and scan
 3% of the period (0.24 ns on ``clk``, 0.6 ns on ``clk_reg``, 1.2 ns in shift)
 and hold uncertainty 0.05 ns.
 
-``clk`` enters at the south edge at the foot of the spine. Its tree runs north
-along the spine and branches east and west into each band, and every macro's
-clock pin shares a branch with its capture flops to keep the read paths' skew
-small. ``clk_reg`` serves only the register port in the south band.
+``clk`` enters at the south edge at the foot of the spine. At the slow corner
+its tree reaches the 19,934 registers 1.83 to 2.03 ns after the pin (mean
+1.94 ns). The macros' clock pins are left off that tree and fed by a short
+branch of their own from the clock pin, with a buffer beside each macro, which
+reaches them at 0.99 to 1.05 ns, about 0.9 ns ahead of the registers' mean.
+That lead covers the macros' hold of about 1 ns on their inputs and gives each
+read the same time back (see Read paths). ``clk_reg`` serves only the register
+port in the south band.
 
 Registers with an enable are clock-gated through ``jd_clock_gate``, a wrapper
 around the kit's latch-based gate ``sg13g2_slgcp_1``. Its ``test_enable`` is
@@ -516,108 +552,152 @@ Floorplan
 ---------
 
 The block is laid out along its data flow, from the front end in the north to
-the output link in the south, with the lanes in two bands between them. Signals
-may use Metal1 to Metal5. Every macro blocks Metal1 to Metal4, and Metal5 runs
-east-west, so a signal can cross a macro only east-west on Metal5. North-south
-traffic therefore runs in a spine about 150 um wide down the middle of the
-block, which is free of macros in every band.
+the output link in the south, with the two lanes side by side in one band
+between them. Signals may use Metal1 to Metal5. Every macro blocks Metal1 to
+Metal4, and Metal5 runs east-west, so a signal can cross a macro only
+east-west on Metal5. North-south traffic therefore runs in a spine 150 um wide
+down the middle of the block, which no macro enters. The floorplan as built is
+that of the run record *Floorplan at 60% with stacked banks*, and the figures
+below are taken from it.
 
-=============  =======  =================================================================
-band           height   contents
-=============  =======  =================================================================
-north          320 um   The two response macros at the north edge, one either side of
-                        the spine, with their pins facing south. The front-end link enters
-                        the north edge between them. The input unit, correlator and
-                        reciprocal unit sit below and beside the macros.
-upper lanes    740 um   Lane 0 west of the spine and lane 1 east of it. Each lane's two
-                        banks sit side by side at the top of the band with their pins
-                        facing south, and its store at the bottom, mirrored so that its
-                        pins face north. The lane logic fills the channel between them.
-corridor       60 um    No macros. The pass-through runs east-west from its first stage
-                        at the west edge to its second at the east edge, here and on
-                        Metal5 over the macros beside the corridor.
-lower lanes    740 um   Lanes 2 (west) and 3 (east), laid out as the upper band.
-south          100 um   The output unit, the register port and its synchronizers. The
-                        output link, register port, clock, reset and test pins sit on the
-                        south edge.
-=============  =======  =================================================================
+=========  ==========  ==============================================================
+band       height      contents
+=========  ==========  ==============================================================
+north      374.2 um    The two response macros at the north edge, one either side of
+                       the spine, with their pins facing south. The front-end link
+                       enters the north edge through the gap between them. The input
+                       unit, correlator and reciprocal unit fill the 134.5 um below
+                       the macros and the spine.
+lanes      1,175.6 um  Lane 0 west of the spine and lane 1 east of it. A lane's macros
+                       stand at the core's outer edge, its two banks stacked at the top
+                       of the band and its store at the bottom. The lane logic fills
+                       the rest of the half, from the macros to the spine.
+south      102.1 um    No macros from edge to edge. The pass-through crosses the block
+                       here, beside the output unit, the register port and its
+                       synchronizers. The output link, register port, clock, reset
+                       and test pins are on the south edge.
+=========  ==========  ==============================================================
 
 All the macros' signal pins lie on their Metal2 bottom edge in the LEF, so the
-orientation sets the pin side.
+orientation sets the pin side. Every macro has a halo of 20 um on all four
+sides.
 
-=================  ==========  ======================================  ===========  ========
-macro              per lane    place                                   orientation  pins
-=================  ==========  ======================================  ===========  ========
-response buffer    (2 total)   north edge, either side of the spine    R0           south
-coefficient bank   2           top of the lane's band, side by side    R0           south
-iterate store      1           bottom of the lane's band               MX (FS)      north
-=================  ==========  ======================================  ===========  ========
+=================  =========  =============================================  ===========  =====
+macro              per lane   place                                          orientation  pins
+=================  =========  =============================================  ===========  =====
+response buffer    (2 total)  north edge, either side of the spine           R0           south
+coefficient bank   2          top of the lane band at the core's outer       R0           south
+                              edge, bank 1 above bank 0 with an 80 um
+                              channel between them
+iterate store      1          bottom of the lane band at the outer edge      MX (FS)      north
+=================  =========  =============================================  ===========  =====
 
-A lane's banks and store thus face one another across the lane's channel,
-where the wrappers and the lane logic sit. Each lane's write-back logic sits at
-its store's pin edge, with the placement density capped there so that the
-change order's gates (about 35 a lane) fit beside it.
+Bank 1's wrapper sits in the channel between the two banks. Bank 0 and the
+store face one another across the lane channel of 586.7 um, and beside the
+store 443.4 um of the lane's half remain for logic. The coefficient bus
+reaches the bank pins from the spine through the open ends of the channels.
 
-The spine carries the front-end link to the input unit, the coefficient write
-bus and the matched-filter bus to the lower lanes (each with a register stage
-at the corridor), the output queues south to the output unit, the configuration
-north from the register port, and the status events. At its busiest, in the
-upper band, that is about 450 nets against some 600 vertical tracks on Metal2
-and Metal4 in 150 um (plan estimate). The corridor's 60 um holds 125 tracks
-on each of Metal3 and Metal5 at 0.48 um, 250 in all, for the 193 pass-through
-bits. Their budgets of 4.0 ns in and out leave 8.0 - 4.0 - 0.24 - 0.32 =
-3.44 ns from the west pins to the first stage, and about as much from the
-second stage to the east pins, so the stages sit at the edges and the 3.1 mm
-between them is one buffered cycle of ``clk``.
+For the first placements each lane's logic is kept in its own half of the lane
+band, because the placer, which sees only distance, otherwise spreads it north
+of the banks (run record *Lane bands and bank-row gaps*). Synthesis names only
+the registers by their module, so every gate takes the lane of the nearest
+register reached through nets of at most 24 pins. The regions are removed
+before repair adds buffers, which belong to no lane.
+
+A strip of 100 x 20 um at the middle of each store's pin edge, just outside the
+halo, is capped at 50% density, and the placer leaves it empty. It is room for
+the change order's gates (about 35 a lane). The change itself places its gates
+beside the write-back registers, wherever the placer has put them (run record
+*Rev B on the routed layout*).
+
+The spine carries the coefficient write bus and the matched-filter bus from
+the north band to both lanes, the output queues south to the output unit, the
+configuration north from the register port, and the status events.
+
+The south band is the pass-through's corridor. Each of its 193 bits has its
+pins on Metal3 at the same height on the west and east edges, one track
+(0.42 um) above the bit before, so the bus runs straight across the band.
+Nothing pulls the two register stages toward the edges, because every place on
+the line between the pins gives the same wire length, so each stage is kept in
+a pocket at its end of the band for the first placements. Every port of the
+block but the clocks has a buffer, which also gives hold repair a cell to work
+on at the pass-through inputs. The budgets of 4.0 ns in and out leave
+8.0 - 4.0 - 0.24 - 0.32 = 3.44 ns from the west pins to the first stage, and
+about as much from the second stage to the east pins, so the stages sit at the
+edges and the 2.7 mm between them is one buffered cycle of ``clk``.
 
 Outline
 ~~~~~~~
 
-Utilization is the placed standard-cell area (fill cells excluded) over the
-core area less the macros and their halos, and it starts at 60%::
+Utilization is the standard-cell area over the core area less every macro with
+its halo on all four sides, and it starts at 60%. The cells are counted as
+they will be placed, with every flop already its scan twin, although the
+floorplan is made before the scan swap::
 
     U = A_cells / (W_core x H_core - A_macros_with_halos)
 
-The core height is the sum of the bands, and the width follows from the cell
-area::
+The core keeps an aspect ratio of 1.6, and its width and height are rounded
+down to whole site pairs and rows::
 
-    W_core = (A_cells / U + A_macros_with_halos) / H_core
-    die    = (W_core + 2 x margin) x (H_core + 2 x margin)
+    A_core = A_cells / U + A_macros_with_halos
+    W_core = sqrt(1.6 x A_core)
+    H_core = A_core / W_core
+    die    = (W_core + 2 x 20.16 um) x (H_core + 2 x 22.68 um)
 
-With a halo of 10 um (plan estimate) the 14 macros take 1.468 mm2, or
-1.703 mm2 with their halos. The bands add up to 1,960 um, and with a 10 um
-margin on every side the plan's die is 3.10 x 1.98 mm (6.14 mm2, 1.57:1).
-Its core of 3.08 x 1.96 mm (6.04 mm2) holds 0.60 x (6.04 - 1.70) = 2.60 mm2 of
-standard cells, about 26 um2 a cell at 100,000 instances. Each lane's region of
-1,465 x 740 um less its three macros leaves 0.74 mm2, which holds 0.45 mm2 of
-cells at 60%, again about 26 um2 for each of a lane's 17,000. These are plan
-estimates, since nothing has been synthesized yet. The 7 mm2 ceiling at 1.6:1
-would hold about 3.1 mm2 of cells.
+For the two-lane netlist the cells take 1,928,061 um2 after the scan swap and
+the eight macros 1,162,633 um2 with their halos::
 
-The exact die is set from the first synthesis. We put its cell area into the
-formula, keep the bands and set the width, and if the ratio then leaves 1.5 to
-1.7 we change the height of the lane channels instead. The outline is frozen
-at RTL freeze. If trial synthesis sets LANES below 4, the outline is derived
-again by the same rules, with the remaining lanes either side of the spine and
-the pass-through in a corridor free of macros.
+    A_core = 1,928,061 / 0.60 + 1,162,633       = 4,376,068 um2
+    W_core = 2,646.07 um, rounded to 2,645.76 um
+    H_core = 1,653.99 um, rounded to 1,651.86 um  (437 rows)
+    die    = 2,686.08 x 1,697.22 um             = 4.559 mm2, 1.583:1
+    U      = 1,928,061 / (4,370,425 - 1,162,633) = 60.1%
+
+The bands are set inside that core. A lane band is as high as its lane's cells
+need at 60% beside its three macros, in one half of the core less the spine::
+
+    H_lane = (A_lane / U + A_lane_macros_with_halos) / ((W_core - 150 um) / 2)
+           = (644,215 / 0.60 + 392,856) / 1,247.88 = 1,175.2 um, 1,175.6 um in rows
+
+The larger of the two lanes (644,215 and 640,901 um2) sets it. The south band
+is 100 um rounded up to rows, 102.1 um, and the north band takes the remaining
+374.2 um. The outline follows the netlist, so it is derived again whenever the
+cell area changes. Rev B keeps the base revision's outline.
+
+=================================  ================================
+figure                             stacked banks, routed
+=================================  ================================
+utilization, start                 60.1%
+utilization, placed and final      63.0%, 65.8%
+worst setup slack, slow corner     +0.916 ns
+worst hold slack, fast corner      +0.046 ns
+gcell edges over capacity          45 (55 tracks), global routing
+router and antenna violations      0, 0
+=================================  ================================
+
+An early four-lane layout, sized for 60% starting utilization, came to
+3,264.0 x 2,060.1 um (6.72 mm2), inside the ceiling of 7 mm2 (run record
+*First layout at four lanes*).
 
 Power grid
 ----------
 
-The grid uses Metal5 and TopMetal1 and leaves TopMetal2 to the chip. The
-standard-cell rails run east-west on Metal1. Straps on TopMetal1 run
-north-south across the whole block and are its supply pins (VDD and VSS), and
-straps on Metal5 run east-west. The rails and the Metal5 straps connect to the
-TopMetal1 straps where they cross. Over each macro the Metal5 straps cross the
-macro's Metal4 supply pins and connect to them, with VDDARRAY tied to VDD.
+The grid uses Metal1, Metal5 and TopMetal1 and leaves TopMetal2 to the chip.
+The standard-cell rails run east-west on Metal1. Straps on TopMetal1, 2.2 um
+wide at a pitch of 75.6 um, run north-south across the whole block and are
+its supply pins (VDD and VSS), and the rails connect to them where they cross.
+Over each macro, Metal5 straps 2.0 um wide run east-west at a pitch of 30 um,
+cross the macro's Metal4 supply pins and connect to them and to the TopMetal1
+straps above. VDDARRAY is tied to VDD.
 
 The macros' periphery VDD pins reach only 38.8 um from the pin edge on the
 single-port macros and 47.0 um on the two-port, and their VDDARRAY pins cover
-the array from 45.5 um (53.4 um on the two-port). We therefore keep the pitch of
-the Metal5 VDD straps over the macros at about 35 um or less, which puts a
-strap over every macro's periphery strip wherever the macro sits. Metal5 is also
-the only layer on which signals cross the macros, so the straps are made no
-denser than that.
+the array from 45.5 um (53.4 um on the two-port). A pitch of about 35 um or
+less puts a VDD strap over every macro's periphery strip wherever the macro
+sits, hence the 30 um. Metal5 is also the only layer on which signals cross
+the macros, so the straps are made no denser than that.
 
 Static IR drop is at most 3% per rail (32 mV at the slow corner's 1.08 V), from
-the TopMetal1 pins to any cell or macro pin.
+the TopMetal1 pins to any cell or macro pin. A sign-off run on the current
+layout reported 5.2 mV, or 0.44%, as recorded in the run record *Floorplan at
+60% with stacked banks*.

@@ -151,8 +151,8 @@ def case_malformed():
     text = ("LANES = 2. Carrier-sector 0 sends its responses and field 0 but never field 1.\n"
             "Carrier-sector 1 sends antennas 0 to 2, then antenna 3 is cut after 100 payload beats by\n"
             "a header of kind 0xA with 20 payload beats; antennas 4 to 7 and both fields of\n"
-            "carrier-sector 1 follow and are dropped. Carrier-sectors 2 and 4 are complete. The first\n"
-            "response of carrier-sector 4 finds lane 0 still waiting for field 1 of carrier-sector 0,\n"
+            "carrier-sector 1 follow and are dropped. Carrier-sectors 2 and 3 are complete. The first\n"
+            "response of carrier-sector 2 finds lane 0 still waiting for field 1 of carrier-sector 0,\n"
             "which is counted as lost. Drops: the cut record, the unknown record, antennas 4 to 7 and\n"
             "the two fields of carrier-sector 1 (8). Output: field 0 of carrier-sector 0 and both\n"
             "fields of carrier-sectors 2 and 3.\n")

@@ -44,7 +44,7 @@ the shift mode for crossings; it was removed.
 The slew misses were on reset pins of registers without a reset, held high by
 a tie net that repair had buffered too thinly, and the port-buffer misses on
 ports whose buffers repair had swapped for inverters. The new floorplan
-(runs/005_stacked_banks.rst) buffers every port after placement and repairs
+(run record "Floorplan at 60% with stacked banks") buffers every port after placement and repairs
 the tie nets; ``--only slack,clocks,electrical,power,ir`` passed on it, with
 0.44% static drop from supply points that are now generated from the grid.
 
