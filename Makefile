@@ -234,7 +234,7 @@ revb-equiv: revb
 # Every check works in a build/ci_* folder of its own. "make ci" goes on past a failed check and
 # counts them at the end.
 
-.PHONY: ci lint model-check signoff-ci lanes-test ci-flow check-flow-bad ci-equiv ci-early scan-sim reset-x
+.PHONY: ci lint model-check signoff-ci lanes-test ci-flow check-flow-bad ci-equiv ci-early ci-early-revb scan-sim reset-x
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -247,7 +247,7 @@ FINAL := $(RESULTS)/6_final
 MODES := func shift
 
 CI_STEPS := lint model-check signoff-ci lanes-test ci-flow check-flow-bad ci-equiv ci-early check-floorplan \
-	check-floorplan-bad scan-sim reset-x
+	check-floorplan-bad scan-sim reset-x revb-equiv ci-early-revb
 
 ci:
 	@passed=0; failed=0; failures=; \
@@ -269,8 +269,8 @@ model-check:
 	$(PYTHON) model/gen_cases.py --check
 
 # Sign-off's checks of the sources and the bench
-# Mutants join once every run of the bench passes: CI_MUTANTS = mutants then.
-CI_MUTANTS :=
+# Coverage and mutants run on every landing since the bench first passed.
+CI_MUTANTS := coverage,mutants
 CI_SIGNOFF_ONLY := lock,design,bench$(if $(CI_MUTANTS),$(comma)$(CI_MUTANTS))
 
 # verdict(log): the sign-off run's exit status and its SIGNOFF line
@@ -288,6 +288,12 @@ ci-early: $(RESULTS)/3_3_place.odb
 	@signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place.def --out build/signoff_early \
 		> build/signoff_early.log 2>&1; \
 	$(call verdict,build/signoff_early.log)
+
+# Rev B's constraints on its routed database, which revb-equiv has just built
+ci-early-revb:
+	@signoff run signoff/$(DESIGN)_revb.toml --early $(REVB_RESULTS)/6_final.def --out build/signoff_early_revb \
+		> build/signoff_early_revb.log 2>&1; \
+	$(call verdict,build/signoff_early_revb.log)
 
 # LANES beyond the built two, on the RTL
 CI_LANES := build/ci_lanes
@@ -379,3 +385,26 @@ reset-x: $(FINAL).odb
 	@if $(call SIMULATE_X,$(CI_RESET)/unreset.f,jd_reset_tb,$(CI_RESET)/unreset.log); then \
 		echo "the missing reset was not caught"; exit 1; fi
 	@grep -m 1 'RESET FAIL' $(CI_RESET)/unreset.log && echo "missing reset caught"
+
+# Sign-off
+# Every level is rebuilt to GDS, rev B's ECO included, and then judged: sign-off's whole run for each
+# level, one after the other, and the project's own checks of what sign-off does not measure. The
+# verdict of each run is its last line; only SIGNOFF PASS is signed off, and make fails otherwise.
+SIGNOFF_OWN := revb-equiv ci-equiv utilization clock-skew scan-sim reset-x lanes-test check-floorplan
+
+.PHONY: signoff signoff-base signoff-revb
+signoff:
+	$(MAKE) --no-print-directory flow finish gds picture handoff revb
+	@failed=; \
+	for step in signoff-base signoff-revb $(SIGNOFF_OWN); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
+signoff-base:
+	@signoff run signoff/$(DESIGN).toml > build/signoff_$(DESIGN).log 2>&1; status=$$?; \
+	tail -n 1 build/signoff_$(DESIGN).log; test $$status -eq 0 && tail -n 1 build/signoff_$(DESIGN).log | grep -q '^SIGNOFF PASS '
+
+signoff-revb:
+	@signoff run signoff/$(DESIGN)_revb.toml > build/signoff_$(DESIGN)_revb.log 2>&1; status=$$?; \
+	tail -n 1 build/signoff_$(DESIGN)_revb.log; test $$status -eq 0 && tail -n 1 build/signoff_$(DESIGN)_revb.log | grep -q '^SIGNOFF PASS '

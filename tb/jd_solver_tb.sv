@@ -293,6 +293,56 @@ module jd_solver_tb;
     for (int i = 0; i < FIELD_BEATS; i++) beats.push_back({1'b0, 16'(i), 32'($urandom)});
   endfunction
 
+  // Records of one carrier-sector sent as another. The arithmetic does not
+  // depend on the carrier-sector, so its expected records carry over.
+  function automatic void relabel(bit [48:0] beats [$], int sector, ref bit [48:0] out [$]);
+    foreach (beats[i]) out.push_back(beats[i][48] ? {beats[i][48:44], 4'(sector), beats[i][39:0]} : beats[i]);
+  endfunction
+
+  function automatic void responses_as(jd_case data, int from, int sector, ref bit [48:0] out [$],
+                                       input int first = 0, input int last = 7);
+    bit [48:0] beats [$];
+    for (int a = first; a <= last; a++) begin
+      int r = data.find_record(0, from, a);
+      data.beats_of(r, r, beats);
+    end
+    relabel(beats, sector, out);
+  endfunction
+
+  function automatic void field_as(jd_case data, int from, int field, int sector, ref bit [48:0] out [$]);
+    bit [48:0] beats [$];
+    int r = data.find_record(1, from, field);
+    data.beats_of(r, r, beats);
+    relabel(beats, sector, out);
+  endfunction
+
+  // one field of the first timeslot of carrier-sector from, under cfg, as
+  // carrier-sector sector
+  function automatic void expect_field_as(jd_case data, int from, int field, config_t cfg, int sector);
+    jd_slot slot [$];
+    bit [47:0] records [$];
+    int at = expected_index(data, from, field);
+    find_slots(data, slot);
+    foreach (slot[i])
+      if (slot[i].sector == from) begin
+        expected_field entry = new;
+        slot[i].correlate();
+        slot[i].solve_field(field, data.cfg, 0, records);
+        foreach (records[j])
+          if (records[j] != data.expected[at + j])
+            bench_fail($sformatf("testbench arithmetic disagrees with expect.hex of case %s: %s against %s",
+                                 data.name, describe(records[j]), describe(data.expected[at + j])));
+        slot[i].sector = sector;
+        slot[i].solve_field(field, cfg, 0, records);
+        entry.case_name = data.name;
+        entry.slot = i;
+        entry.add(records, 0);
+        out.push(sector, entry);
+        return;
+      end
+    bench_fail($sformatf("case %s has no timeslot of carrier-sector %0d", data.name, from));
+  endfunction
+
   // tests
 
   task automatic test_workload();
@@ -566,16 +616,19 @@ module jd_solver_tb;
 
   // Minimum-length resets, alone and together, swept over the cycles of a
   // configuration write. Each is followed by an access in the first register
-  // cycle after release and a short traffic check through DROPS.
+  // cycle after release and a short traffic check through DROPS. Core resets
+  // are then swept over a status read, and the run closes with traffic that
+  // loses 16 fields.
   task automatic test_reset_min();
     jd_case data = load_case("short");
-    config_t variant [$];
     config_t cfg;
     int list [$];
     int window, drops = 0;
+    int answered_early = 0;
     bit [48:0] stray [$];
+    bit [48:0] unknown_kind [$];
     bit [48:0] beats [$];
-    watchdog_cycles = 600_000;
+    watchdog_cycles = 300_000;
     link.idle_percent = 5;
     out.ready_mode = READY_RANDOM;
     out.ready_percent = 90;
@@ -637,17 +690,80 @@ module jd_solver_tb;
         regs.expect_read(ADDR_DROPS, 32'(drops), $sformatf("after the %s at step %0d", what, step));
       end
 
-    // core must use the port's registers
+    // Core resets swept over a DROPS read. A read that is answered while the
+    // core is still in reset can only carry the snapshot taken before it.
+    phase = "core resets in status reads";
+    unknown_kind.push_back({1'b1, 4'd9, 44'h0});
+    for (int step = 0; step < 18; step++) begin
+      bit [31:0] value;
+      bit done;
+      realtime released_at = 0;
+      wait_fe_ready(3000);
+      link.restart(unknown_kind);
+      drops++;
+      repeat (20) @(posedge clk);
+      @(posedge clk_reg);
+      #(reg_phase());
+      fork
+        regs.access(0, ADDR_DROPS, '0, value, done, 1);
+        begin
+          repeat (step) @(posedge clk);
+          #(core_phase()) rst_n = 0;
+          link.flush();
+          out.clear();
+          #(24 * period) rst_n = 1;
+          released_at = $realtime;
+        end
+      join
+      if (!done) bench_fail($sformatf("DROPS read at step %0d cut off", step));
+      if (regs.last_ack_time < released_at) begin
+        answered_early++;
+        if (value !== 32'(drops))
+          bench_fail($sformatf("DROPS read answered before the core left reset at step %0d: 0x%08h, expected 0x%08h",
+                               step, value, 32'(drops)));
+      end else if (value !== 32'(drops) && value !== 0)
+        bench_fail($sformatf("DROPS read over a core reset at step %0d: 0x%08h, expected 0x%08h or 0",
+                             step, value, 32'(drops)));
+      drops = 0;
+    end
+    $display("%0d of 18 status reads answered before the core left reset", answered_early);
+    if (answered_early == 0) bench_fail("no status read was answered before the core left reset");
+
+    // Lane 1 solves field 0 of carrier-sector LANES + 1 while field 0 of
+    // carrier-sector 1 waits in its waiting area. The responses of 1 lose
+    // field 1 of LANES + 1, and antenna 0 of a new timeslot of LANES + 1 then
+    // loses field 1 of 1, whose waiting field 0 must still be solved. Lane 0
+    // then takes seven timeslots without fields and antenna 0 of an eighth,
+    // which bring the lost fields to 16 (DROPS bit 20). The core must use the
+    // port's registers.
     phase = "traffic after the sweep";
+    wait_fe_ready(3000);
     read_config(cfg);
-    variant.push_back(cfg);
-    expect_variants(data, variant, 16'(1) << list[0]);
-    for (int r = 0; r < data.record.size(); r++)
-      if (data.record[r].sector == list[0]) data.beats_of(r, r, beats);
+    expect_field_as(data, list[0], 0, cfg, lanes + 1);
+    expect_field_as(data, list[0], 0, cfg, 1);
+    responses_as(data, list[0], lanes + 1, beats);
+    field_as(data, list[0], 0, lanes + 1, beats);
+    responses_as(data, list[0], 1, beats);
+    field_as(data, list[0], 0, 1, beats);
+    responses_as(data, list[0], lanes + 1, beats, 0, 0);
+    for (int set = 0; set < 7; set++) begin
+      int sector = set % 2 ? lanes : 0;
+      responses_as(data, list[0], sector, beats, 0, 3);
+
+      // Refused field records inside a set must leave the set intact.
+      if (set == 2)
+        for (int i = 0; i < 2; i++) begin
+          beats.push_back({1'b1, 4'd1, 4'(i == 0 ? lanes + 1 : 1), 1'b1, 39'h0});
+          for (int j = 0; j < FIELD_BEATS; j++) beats.push_back({1'b0, 16'(j), 32'($urandom)});
+          drops++;
+        end
+      responses_as(data, list[0], sector, beats, 4, 7);
+    end
+    responses_as(data, list[0], lanes, beats, 0, 0);
     link.new_stream();
     link.send(beats);
     drain();
-    check_status(drops, 0, 2);
+    check_status(drops, 16, 2);
   endtask
 
   // Both resets together from random points of the traffic; in one of them
@@ -710,8 +826,12 @@ module jd_solver_tb;
     check_case_status(data);
   endtask
 
-  task automatic test_plain(string name, int idle, int ready);
+  // With twice set, antenna 0 of the second carrier-sector is sent twice. The
+  // copy breaks the set just begun while antenna 7 of the first is still in
+  // the correlator, and the first must finish as usual.
+  task automatic test_plain(string name, int idle, int ready, bit twice = 0);
     jd_case data = load_case(name);
+    bit [48:0] beats [$];
     watchdog_cycles = 600_000;
     link.idle_percent = idle;
     out.ready_mode = ready >= 100 ? READY_ALWAYS : READY_RANDOM;
@@ -719,7 +839,17 @@ module jd_solver_tb;
     start_up(data);
     out.expect_case(data);
     phase = "traffic";
-    link.send(data.beat);
+    if (twice) begin
+      int list [$];
+      int r;
+      data.sectors(list);
+      if (list.size() < 2) bench_fail($sformatf("case %s needs two carrier-sectors", name));
+      r = data.find_record(0, list[1], 0);
+      data.beats_of(0, r, beats);
+      data.beats_of(r, data.record.size() - 1, beats);
+    end else
+      beats = data.beat;
+    link.send(beats);
     drain();
     check_case_status(data);
   endtask
@@ -918,7 +1048,7 @@ module jd_solver_tb;
       "reset_reg":    test_reset_reg();
       "reset_min":    test_reset_min();
       "reset_both":   test_reset_both();
-      "zero_code":    test_plain("zero_code", 0, 100);
+      "zero_code":    test_plain("zero_code", 0, 100, 1);
       "mask":         test_plain("mask", 10, 85);
       "malformed":    test_plain("malformed", 15, 75);
       "regport":      test_regport();

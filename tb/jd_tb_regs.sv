@@ -20,6 +20,7 @@ module jd_tb_regs
   longint      accesses = 0;
   int          longest_wait = 0;
   bit          trace = 0;
+  realtime     last_ack_time = 0;
 
   // queue and request on the port
   register_job jobs [$];
@@ -135,6 +136,7 @@ module jd_tb_regs
         current.done = 1;
         acknowledged = 1;
         accesses++;
+        last_ack_time = $realtime;
         if (waited > longest_wait) longest_wait = waited;
       end else begin
         waited++;
