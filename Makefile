@@ -390,6 +390,8 @@ reset-x: $(FINAL).odb
 # Every level is rebuilt to GDS, rev B's ECO included, and then judged: sign-off's whole run for each
 # level, one after the other, and the project's own checks of what sign-off does not measure. The
 # verdict of each run is its last line; only SIGNOFF PASS is signed off, and make fails otherwise.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
 SIGNOFF_OWN := revb-equiv ci-equiv utilization clock-skew scan-sim reset-x lanes-test check-floorplan
 
 .PHONY: signoff signoff-base signoff-revb
@@ -402,9 +404,9 @@ signoff:
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 signoff-base:
-	@signoff run signoff/$(DESIGN).toml > build/signoff_$(DESIGN).log 2>&1; status=$$?; \
+	@signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_$(DESIGN).log 2>&1; status=$$?; \
 	tail -n 1 build/signoff_$(DESIGN).log; test $$status -eq 0 && tail -n 1 build/signoff_$(DESIGN).log | grep -q '^SIGNOFF PASS '
 
 signoff-revb:
-	@signoff run signoff/$(DESIGN)_revb.toml > build/signoff_$(DESIGN)_revb.log 2>&1; status=$$?; \
+	@signoff run signoff/$(DESIGN)_revb.toml -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_$(DESIGN)_revb.log 2>&1; status=$$?; \
 	tail -n 1 build/signoff_$(DESIGN)_revb.log; test $$status -eq 0 && tail -n 1 build/signoff_$(DESIGN)_revb.log | grep -q '^SIGNOFF PASS '
