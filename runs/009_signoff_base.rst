@@ -30,6 +30,5 @@ mutants caught, all / control          not run         90% / 85%
 checks failed                          6               0
 =====================================  ==============  ================
 
-Nothing is pending for this level. Setup at the slow corner is bound by the
-lanes' MAC accumulate paths and hold at the fast corner by a bank data input;
-the SRAM read paths keep over 1.3 ns.
+Nothing is pending for this level. The paths behind the two slack figures
+were not read for this record; the reports are under the run's timing folder.
