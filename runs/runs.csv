@@ -11,3 +11,4 @@ banks facing,Floorplan at 60% with stacked banks,2,global route,0.912,0.000,0.10
 stacked banks with pockets,Floorplan at 60% with stacked banks,2,detailed route,0.916,0.000,0.046,0,0,4558869
 rev B ECO,Rev B on the routed layout,2,detailed route,1.093,0.000,0.013,,0,4867759
 whole sign-off,Sign-off of the base revision,2,sign-off,0.808,0.000,0.076,0,0,4558869
+whole sign-off rev B,Sign-off of rev B,2,sign-off,0.808,0.000,0.076,0,0,4558869
