@@ -74,10 +74,12 @@ max = 17000
 figure = "bench_subframe_cycles"
 max = 625000
 
-# outline: under 7 mm2 with the macros, about 1.6:1 with the long side east-west
+# outline: under 7 mm2 with the macros, about 1.6:1 with the long side east-west;
+# fixed at RTL freeze at 2686.08 x 1697.22 um, from 60% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+min = 4558000
+max = 4560000
 
 [[goal]]
 figure = "die_aspect"
