@@ -22,7 +22,6 @@ KLAYOUT_BATCH = $(KLAYOUT) -zz -r
 EQCHECK := eqcheck
 POPPY := poppy
 VERILATOR := verilator
-YOSYS := yosys
 
 # A check's session on the layout, logged beside the check's reports
 LAYOUT_CHECK = $(LAYPNR) -threads $(THREADS) -no_splash -exit $(2) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
@@ -39,23 +38,11 @@ EQUIV_JOB = sed -e "s|@LIBERTY@|$(subst ' ','$(comma) ',$(foreach lib,$(EQUIV_LI
 	-e "s|@WALL@|$(EQUIV_WALL_SECONDS)|" -e "s|@THREADS@|$(THREADS)|" tools/equiv_job.yaml > $(1)/job.yaml
 EQUIV = cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > run.log 2>&1
 
-# Cell models without delays from the Liberty, for the netlist in Verilator; the clock gate has
-# no function there and takes its model from the testbench's cells.
-CELL_MODELS = $(YOSYS) -q -p "read_liberty -ignore_miss_func $(1); write_verilog -noattr $(2)"
-
-# A netlist testbench in Verilator, from random start values
-SIM_BUILD = $(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	--x-initial unique --x-assign unique -DFUNCTIONAL --top-module $(2) --Mdir $(1) -o $(2) $(3) \
-	> $(1).log 2>&1 || { grep -m 20 %Error $(1).log; exit 1; }
-SIM_RUN_ARGS = +verilator+rand+reset+2
-
-# RTL testbench in Verilator at the given LANES
-SIM_BUILD_RTL = $(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	-DFUNCTIONAL --top-module $(2) -GLANES=$(3) --Mdir $(1) -o $(2) $(4) \
-	> $(1).log 2>&1 || { grep -m 20 %Error $(1).log; exit 1; }
-
 # Lint of the RTL: warnings are allowed, errors are not.
 LINT = $(VERILATOR) --lint-only -Wno-fatal -DFUNCTIONAL --top-module $(DESIGN) -GLANES=$(LANES)
 
-# The four-state simulator runs the netlist from X with the kit's cell models and no timing.
+# The four-state simulator runs a netlist from X with the kit's cell models and no timing.
 SIMULATE_X = $(POPPY) sim -f $(1) --top $(2) -nospecify -DFUNCTIONAL --threads $(THREADS) > $(3) 2>&1
+
+# An RTL testbench in the same simulator at the given LANES, with the bench's plusargs
+SIMULATE_RTL = $(POPPY) sim -f $(1) --top $(2) -G LANES=$(3) -DFUNCTIONAL --threads $(THREADS) $(4) > $(5) 2>&1
