@@ -302,12 +302,12 @@ LANES_TB := tb/jd_tb_pkg.sv tb/jd_tb_downlink.sv tb/jd_tb_link.sv tb/jd_tb_model
 lanes-test:
 	@test -f tb/jd_lanes_tb.sv || { echo "tb/jd_lanes_tb.sv is missing"; exit 1; }
 	rm -rf $(CI_LANES) && mkdir -p $(CI_LANES)
+	echo $(LANES_TB) $(RTL_FILES) $(CLOCK_GATE_MODEL) $(SRAM_MODELS) | tr ' ' '\n' > $(CI_LANES)/lanes.f
 	for lanes in 3 4; do \
-		$(call SIM_BUILD_RTL,$(CI_LANES)/lanes$$lanes,jd_lanes_tb,$$lanes,$(LANES_TB) $(RTL_FILES) $(CLOCK_GATE_MODEL) $(SRAM_MODELS)); \
-		$(CI_LANES)/lanes$$lanes/jd_lanes_tb +seed=1 > $(CI_LANES)/lanes$$lanes.run.log 2>&1; status=$$?; \
-		grep -v '^- ' $(CI_LANES)/lanes$$lanes.run.log | tail -n 3; \
-		test $$status -eq 0 && grep -q '^BENCH PASS' $(CI_LANES)/lanes$$lanes.run.log \
-			&& ! grep -q 'BENCH FAIL' $(CI_LANES)/lanes$$lanes.run.log || exit 1; \
+		$(call SIMULATE_RTL,$(CI_LANES)/lanes.f,jd_lanes_tb,$$lanes,+seed=1,$(CI_LANES)/lanes$$lanes.log); status=$$?; \
+		tail -n 3 $(CI_LANES)/lanes$$lanes.log; \
+		test $$status -eq 0 && grep -q '^BENCH PASS' $(CI_LANES)/lanes$$lanes.log \
+			&& ! grep -q 'BENCH FAIL' $(CI_LANES)/lanes$$lanes.log || exit 1; \
 	done
 
 # Routed design
@@ -358,19 +358,19 @@ ci-equiv: $(FINAL).odb
 
 # Scan shift through every chain of the final netlist, which must fail on a copy with one chain cut
 CI_SCAN := build/ci_scan
-SCAN_SOURCES = tests/jd_scan_tb.sv $(CI_SCAN)/cells.v $(CLOCK_GATE_MODEL) $(SRAM_MODELS) -I$(CI_SCAN)
+SCAN_SOURCES = tests/jd_scan_tb.sv $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SRAM_MODELS) -I$(CI_SCAN)
 scan-sim: $(FINAL).odb
 	rm -rf $(CI_SCAN) && mkdir -p $(CI_SCAN)
-	$(call CELL_MODELS,$(CELL_LIBERTY),$(CI_SCAN)/cells.v)
 	$(PYTHON) tests/scan_chains.py $(FINAL).v --header $(CI_SCAN)/chains.svh --log $(LOGS)/3_2_stitch.log \
 		--cut 3 --copy $(CI_SCAN)/cut.v
-	$(call SIM_BUILD,$(CI_SCAN)/final,jd_scan_tb,$(FINAL).v $(SCAN_SOURCES))
-	$(CI_SCAN)/final/jd_scan_tb $(SIM_RUN_ARGS) > $(CI_SCAN)/final.run.log 2>&1; status=$$?; \
-	grep -v "^- " $(CI_SCAN)/final.run.log; test $$status -eq 0 && grep -q '^SCAN PASS' $(CI_SCAN)/final.run.log
-	$(call SIM_BUILD,$(CI_SCAN)/cut,jd_scan_tb,$(CI_SCAN)/cut.v $(SCAN_SOURCES))
-	@if $(CI_SCAN)/cut/jd_scan_tb $(SIM_RUN_ARGS) > $(CI_SCAN)/cut.run.log 2>&1; then \
+	for netlist in $(FINAL).v $(CI_SCAN)/cut.v; do echo $$netlist $(SCAN_SOURCES) \
+		| tr ' ' '\n' > $(CI_SCAN)/$$(basename $$netlist .v).f; done
+	$(call SIMULATE_X,$(CI_SCAN)/6_final.f,jd_scan_tb,$(CI_SCAN)/6_final.log); status=$$?; \
+	cat $(CI_SCAN)/6_final.log; test $$status -eq 0 && grep -q '^SCAN PASS' $(CI_SCAN)/6_final.log
+	@if $(call SIMULATE_X,$(CI_SCAN)/cut.f,jd_scan_tb,$(CI_SCAN)/cut.log); then \
 		echo "the cut chain was not caught"; exit 1; fi
-	@grep -m 1 'SCAN FAIL' $(CI_SCAN)/cut.run.log && echo "cut chain caught"
+	@grep -m 1 'SCAN FAIL' $(CI_SCAN)/cut.log && echo "cut chain caught"
 
 # Control outputs known after reset, from X, which must fail on a copy with dm_valid's reset removed
 CI_RESET := build/ci_reset
