@@ -126,29 +126,45 @@ power-sources: $(RESULTS)/2_3_pdn.odb
 # Each corner's timing model comes from a session with that corner alone, since with several corners
 # loaded the fast model gets the slow corner's delays. The model's constraints are the functional
 # ones without their driving cells, which the model would count into every arc.
-HANDOFF := $(RESULTS)/handoff
+# Both revisions are delivered, each from its own final database into its own folder. The files take
+# the level's name, and the cell inside keeps the database's name (jd_solver).
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
-	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF):
-	mkdir -p $@
-$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/6_final.gds | $(HANDOFF)
-	cp $< $@
-$(HANDOFF)/$(DESIGN).v: $(RESULTS)/6_final.odb | $(HANDOFF)
-	cp $(RESULTS)/6_final.v $@
-$(HANDOFF)/$(DESIGN).lef: $(RESULTS)/6_final.odb flow/handoff.tcl | $(HANDOFF) $(LOGS)
-	HANDOFF_STEP=abstract $(call LAYOUT,handoff_abstract,flow/handoff.tcl)
-$(HANDOFF)/model.sdc: $(SDC_FILE) | $(HANDOFF)
-	grep -v '^set_driving_cell' $< > $@
-	@! grep -q set_driving_cell $@
-$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(RESULTS)/6_final.odb $(HANDOFF)/model.sdc flow/handoff.tcl $(FLOW_COMMON) | $(LOGS)
-	HANDOFF_STEP=corner HANDOFF_CORNER=$* $(call LAYOUT,handoff_$*,flow/handoff.tcl)
-$(HANDOFF)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.odb $(HANDOFF)/$(DESIGN)_slow.spef constraints/%.sdc flow/handoff.tcl | $(LOGS)
-	HANDOFF_STEP=constraints HANDOFF_MODE=$* $(call LAYOUT,handoff_$*,flow/handoff.tcl)
+# handoff_views(level, results): the views of one level
+handoff_views = $(addprefix $(2)/handoff/$(1),.gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+# handoff_rules(level, results): their rules, whose sessions read the level's database
+define handoff_rules
+$(2)/handoff/%: RESULTS := $(2)
+$(2)/handoff/%: LOGS := $(2)/logs
+
+$(2)/handoff:
+	mkdir -p $$@ $(2)/logs
+$(2)/handoff/$(1).gds: $(2)/6_final.gds | $(2)/handoff
+	cp $$< $$@
+$(2)/handoff/$(1).v: $(2)/6_final.odb | $(2)/handoff
+	cp $(2)/6_final.v $$@
+$(2)/handoff/$(1).lef: $(2)/6_final.odb flow/handoff.tcl | $(2)/handoff
+	HANDOFF_STEP=abstract HANDOFF_LEVEL=$(1) $$(call LAYOUT,handoff_abstract,flow/handoff.tcl)
+$(2)/handoff/model.sdc: $(SDC_FILE) | $(2)/handoff
+	grep -v '^set_driving_cell' $$< > $$@
+	@! grep -q set_driving_cell $$@
+$(2)/handoff/$(1)_%.lib $(2)/handoff/$(1)_%.spef: $(2)/6_final.odb $(2)/handoff/model.sdc flow/handoff.tcl $(FLOW_COMMON)
+	HANDOFF_STEP=corner HANDOFF_CORNER=$$* HANDOFF_LEVEL=$(1) $$(call LAYOUT,handoff_$$*,flow/handoff.tcl)
+$(2)/handoff/$(1)_%.sdc: $(2)/6_final.odb $(2)/handoff/$(1)_slow.spef constraints/%.sdc flow/handoff.tcl
+	HANDOFF_STEP=constraints HANDOFF_MODE=$$* HANDOFF_LEVEL=$(1) $$(call LAYOUT,handoff_$$*,flow/handoff.tcl)
+endef
+
+.PHONY: handoff pin-table
+handoff: $(call handoff_views,$(DESIGN),$(RESULTS))
+$(eval $(call handoff_rules,$(DESIGN),$(RESULTS)))
+
+# The pin table of the integration notes, from the hand-off LEF
+pin-table: $(RESULTS)/handoff/$(DESIGN).lef
+	$(PYTHON) flow/pin_table.py $< > $(RESULTS)/pin_table.rst
+	@cat $(RESULTS)/pin_table.rst
 
 # Measurements beyond sign-off
 # Utilization as the specification defines it, on the placed and the final layout, and the clock's
@@ -173,7 +189,7 @@ REVB_RESULTS := build/$(DESIGN)_revb
 ECO_BASE ?= build/$(DESIGN)
 REVB_PATCHES := eco/revb_rtl.patch eco/revb_tb.patch
 
-.PHONY: revb-rtl revb-synth revb revb-equiv
+.PHONY: revb-rtl revb-synth revb revb-equiv handoff-revb
 
 revb-rtl: $(REVB)/patched.stamp
 
@@ -214,6 +230,10 @@ $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/gds.stamp
 	rm -f $@
 	$(KLAYOUT_BATCH) flow/gds.py -rd def=$(REVB_RESULTS)/6_final.def -rd gds=$@ > $(LOGS)/6_gds.log 2>&1
 	@test -s $@ || { grep -v '^Warning' $(LOGS)/6_gds.log | tail -5; exit 1; }
+
+# Rev B's views come from the ECO's database as it stands, which make revb brings up to date.
+handoff-revb: $(call handoff_views,$(DESIGN)_revb,$(REVB_RESULTS))
+$(eval $(call handoff_rules,$(DESIGN)_revb,$(REVB_RESULTS)))
 endif
 
 # Equivalence of rev B's final netlist with the patched RTL, in the same job as the base revision's
@@ -387,16 +407,27 @@ reset-x: $(FINAL).odb
 	@grep -m 1 'RESET FAIL' $(CI_RESET)/unreset.log && echo "missing reset caught"
 
 # Sign-off
-# Every level is rebuilt to GDS, rev B's ECO included, and then judged: sign-off's whole run for each
-# level, one after the other, and the project's own checks of what sign-off does not measure. The
-# verdict of each run is its last line; only SIGNOFF PASS is signed off, and make fails otherwise.
+# Every level is rebuilt to GDS and its hand-off views, rev B's ECO included, and then judged:
+# sign-off's whole run for each level, one after the other, and the project's own checks of what
+# sign-off does not measure. The verdict of each run is its last line; only SIGNOFF PASS is signed
+# off, and make fails otherwise.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN := revb-equiv ci-equiv utilization clock-skew scan-sim reset-x lanes-test check-floorplan
 
 .PHONY: signoff signoff-base signoff-revb
+
+# signoff_copies(level, results): the level's sign-off report and verdict line in its hand-off folder
+# keep_signoff(level, results): copies them there after the level's run, whatever the verdict, so that
+# the folder never keeps an earlier run's report beside new views. A run that leaves no report or no
+# verdict line fails here.
+signoff_copies = $(2)/handoff/$(1)_signoff.json $(2)/handoff/$(1)_signoff.txt
+keep_signoff = mkdir -p $(2)/handoff && cp build/signoff/$(1)/report.json $(2)/handoff/$(1)_signoff.json \
+	&& tail -n 1 build/signoff_$(1).log | grep '^SIGNOFF ' > $(2)/handoff/$(1)_signoff.txt
+
 signoff:
 	$(MAKE) --no-print-directory flow finish gds picture handoff revb
+	$(MAKE) --no-print-directory handoff-revb
 	@failed=; \
 	for step in signoff-base signoff-revb $(SIGNOFF_OWN); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -404,9 +435,13 @@ signoff:
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 signoff-base:
+	@rm -f $(call signoff_copies,$(DESIGN),$(RESULTS))
 	@signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_$(DESIGN).log 2>&1; status=$$?; \
-	tail -n 1 build/signoff_$(DESIGN).log; test $$status -eq 0 && tail -n 1 build/signoff_$(DESIGN).log | grep -q '^SIGNOFF PASS '
+	tail -n 1 build/signoff_$(DESIGN).log; $(call keep_signoff,$(DESIGN),$(RESULTS)) || exit 1; \
+	test $$status -eq 0 && tail -n 1 build/signoff_$(DESIGN).log | grep -q '^SIGNOFF PASS '
 
 signoff-revb:
+	@rm -f $(call signoff_copies,$(DESIGN)_revb,$(REVB_RESULTS))
 	@signoff run signoff/$(DESIGN)_revb.toml -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_$(DESIGN)_revb.log 2>&1; status=$$?; \
-	tail -n 1 build/signoff_$(DESIGN)_revb.log; test $$status -eq 0 && tail -n 1 build/signoff_$(DESIGN)_revb.log | grep -q '^SIGNOFF PASS '
+	tail -n 1 build/signoff_$(DESIGN)_revb.log; $(call keep_signoff,$(DESIGN)_revb,$(REVB_RESULTS)) || exit 1; \
+	test $$status -eq 0 && tail -n 1 build/signoff_$(DESIGN)_revb.log | grep -q '^SIGNOFF PASS '

@@ -4,6 +4,8 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set views $results/handoff
+# Files take the level's name (jd_solver or jd_solver_revb); the cell keeps the database's.
+set level $::env(HANDOFF_LEVEL)
 
 proc read_corner {corner} {
     global corner_libs
@@ -16,16 +18,16 @@ proc read_corner {corner} {
 switch $::env(HANDOFF_STEP) {
     abstract {
         read_db $results/6_final.odb
-        write_abstract_lef -bloat_occupied_layers $views/$design.lef
+        write_abstract_lef -bloat_occupied_layers $views/$level.lef
     }
     constraints {
         set mode $::env(HANDOFF_MODE)
         read_corner slow
         read_db $results/6_final.odb
-        read_spef $views/${design}_slow.spef
+        read_spef $views/${level}_slow.spef
         set ::clock_tree_built 1
         read_sdc constraints/$mode.sdc
-        write_sdc $views/${design}_$mode.sdc
+        write_sdc $views/${level}_$mode.sdc
     }
     corner {
         set corner $::env(HANDOFF_CORNER)
@@ -35,9 +37,9 @@ switch $::env(HANDOFF_STEP) {
         # Parasitics
         # The nominal extraction is scaled through the file's capacitance unit.
         extract_parasitics -ext_model_file $rcx_rules
-        set nominal $views/${design}_$corner.nominal.spef
+        set nominal $views/${level}_$corner.nominal.spef
         write_spef $nominal
-        set spef $views/${design}_$corner.spef
+        set spef $views/${level}_$corner.spef
         set in [open $nominal]
         set out [open $spef w]
         set scaled 0
@@ -62,6 +64,6 @@ switch $::env(HANDOFF_STEP) {
         read_sdc $views/model.sdc
         report_worst_slack -max -digits 3
         report_worst_slack -min -digits 3
-        write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+        write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
     }
 }

@@ -82,8 +82,9 @@ command, which is the project's sign-off and is not part of the repository.
 | `make ci` | the test command: lint, model checks, sign-off's RTL and bench checks, the LANES = 3 and 4 test, the full flow through detailed routing with its checks, equivalence of the routed netlist, early sign-off, floorplan and scan checks, rev B's ECO and equivalence |
 | `make flow finish gds` | the base revision from RTL to GDS under `build/jd_solver/` |
 | `make revb` | rev B: patched RTL, synthesis, ECO on the routed database, GDS |
-| `make handoff` | hand-off views: GDS, LEF, Liberty per corner, SPEF, SDC and netlist |
-| `make signoff` | rebuilds every level and runs sign-off on both revisions and the project's own checks |
+| `make handoff`, `make handoff-revb` | hand-off views of the base revision and of rev B, each in its level's `handoff/` folder: GDS, LEF, Liberty per corner, SPEF, SDC and netlist |
+| `make pin-table` | the pin and supply tables of the integration notes, from the hand-off LEF |
+| `make signoff` | rebuilds every level with its hand-off views, runs sign-off on both revisions and the project's own checks, and puts each revision's sign-off report beside its views |
 
 `build/` is a link to a cache folder on the machine where the work is done; a
 fresh checkout makes it as a plain folder.
