@@ -180,6 +180,63 @@ clock-skew: $(RESULTS)/6_final.odb | $(LOGS)
 	$(PYTHON) flow/clock_skew.py $(RESULTS)/clock_arrivals.tsv > $(RESULTS)/clock_skew.txt
 	@cat $(RESULTS)/clock_skew.txt
 
+# Worst paths by group
+# The worst setup and hold path of each group of paths in every mode and at every corner, from the final
+# database with the parasitics of a sign-off run, and rev B's gated write-back from its own database and
+# sign-off run. Each session times one mode at one corner. The layout is taken as it stands and never
+# rebuilt here, so a missing database fails the target.
+WORST_PATHS := $(RESULTS)/worst_paths
+WORST_PATHS_SIGNOFF ?= build/signoff/$(DESIGN)
+WORST_PATHS_SIGNOFF_REVB ?= build/signoff/$(DESIGN)_revb
+WORST_PATHS_CORNERS := slow typical fast
+WORST_PATHS_REVB_CORNERS := slow fast
+WORST_PATHS_THREADS ?= 2
+WORST_PATHS_ARGS = --modes $(MODES) --corners $(WORST_PATHS_CORNERS) --signoff $(WORST_PATHS_SIGNOFF) \
+	--revb-corners $(WORST_PATHS_REVB_CORNERS) --revb-signoff $(WORST_PATHS_SIGNOFF_REVB)
+
+.PHONY: worst-paths worst-paths-bad
+worst-paths: THREADS = $(WORST_PATHS_THREADS)
+worst-paths:
+	@for database in $(RESULTS)/6_final.odb $(REVB_RESULTS)/6_final.odb; do \
+		test -f $$database || { echo "$$database is missing; this target does not build the layout"; exit 1; }; \
+	done
+	rm -rf $(WORST_PATHS) && mkdir -p $(WORST_PATHS)
+	for corner in $(WORST_PATHS_CORNERS); do for mode in $(MODES); do \
+		mkdir -p $(WORST_PATHS)/$$mode/$$corner; \
+		PATHS_REVISION=base PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_OUT=$(WORST_PATHS)/$$mode/$$corner \
+			PATHS_SPEF=$(WORST_PATHS_SIGNOFF)/parasitics SDC_FILE=constraints/$$mode.sdc \
+			$(call LAYOUT_CHECK,$(WORST_PATHS)/$$mode/$$corner/session.log,flow/worst_paths.tcl); \
+	done; done
+	for corner in $(WORST_PATHS_REVB_CORNERS); do \
+		mkdir -p $(WORST_PATHS)/revb/func/$$corner; \
+		RESULTS=$(REVB_RESULTS) PATHS_REVISION=revb PATHS_MODE=func PATHS_CORNER=$$corner \
+			PATHS_OUT=$(WORST_PATHS)/revb/func/$$corner PATHS_SPEF=$(WORST_PATHS_SIGNOFF_REVB)/parasitics \
+			SDC_FILE=constraints/func.sdc \
+			$(call LAYOUT_CHECK,$(WORST_PATHS)/revb/func/$$corner/session.log,flow/worst_paths.tcl); \
+	done
+	@$(PYTHON) flow/worst_paths.py $(WORST_PATHS) $(WORST_PATHS_ARGS) > $(WORST_PATHS)/summary.txt; \
+	status=$$?; cat $(WORST_PATHS)/summary.txt; exit $$status
+
+# The summary must reject a copy of the reports with one report missing, one without a path, one cut
+# short and one with a row it cannot read, each for its own reason.
+WORST_PATHS_BAD := build/h_paths/worst_paths_bad
+WORST_PATHS_BAD_ITEMS := missing empty truncated unparsed
+worst-paths-bad:
+	@test -f $(WORST_PATHS)/summary.txt || { echo "$(WORST_PATHS) holds no reports; run make worst-paths"; exit 1; }
+	rm -rf $(WORST_PATHS_BAD) && mkdir -p $(WORST_PATHS_BAD)
+	cp -r $(WORST_PATHS)/. $(WORST_PATHS_BAD)
+	rm $(WORST_PATHS_BAD)/func/slow/lane_mac.setup.rpt
+	echo "No paths found." > $(WORST_PATHS_BAD)/func/fast/writeback.hold.rpt
+	head -n 30 $(WORST_PATHS)/shift/slow/scan_shift.hold.rpt > $(WORST_PATHS_BAD)/shift/slow/scan_shift.hold.rpt
+	sed -i '0,/data arrival time/s//data arival time/' $(WORST_PATHS_BAD)/revb/func/slow/revb_iterate.setup.rpt
+	@$(PYTHON) flow/worst_paths.py $(WORST_PATHS_BAD) $(WORST_PATHS_ARGS) > $(WORST_PATHS_BAD)/summary.txt; \
+	test $$? -eq 1 || { cat $(WORST_PATHS_BAD)/summary.txt; echo "the broken reports were accepted"; exit 1; }
+	@grep '^FAIL' $(WORST_PATHS_BAD)/summary.txt
+	@for item in $(WORST_PATHS_BAD_ITEMS); do \
+		grep -q "^FAIL $$item:" $(WORST_PATHS_BAD)/summary.txt || { echo "not detected: $$item"; exit 1; }; \
+	done
+	@echo "broken reports rejected for: $(WORST_PATHS_BAD_ITEMS)"
+
 # Rev B
 # The committed RTL and testbench stay the base revision. Rev B's copies are patched under
 # build/revb, resynthesized for sign-off's equivalence reference, and the change itself is a script
