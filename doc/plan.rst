@@ -387,7 +387,9 @@ two-port and the store therefore have no room for logic before the capture
 flop, which sits at the pin edge. The macros take their clock from a branch of
 their own, about 0.9 ns ahead of the registers at the slow corner (see Clocks,
 resets and scan), and every read gains that much. In the routed layout the
-reads keep +1.21 ns (response buffers) to +2.27 ns (banks) of slack.
+reads keep +1.23 ns (response buffers), +1.40 ns (iterate stores) and
++1.63 ns (banks) of slack at the slow corner (run record *Worst paths by
+group*).
 
 The macro inputs have negative setup (-0.07 to -1.27 ns) and a large hold. At
 the fastest transitions in the slow files the hold is 0.85 ns on the address,
@@ -400,7 +402,7 @@ takes care of what is left. The fast corner uses the macros' 1.32 V, -55 C
 files with the cells' 1.32 V, -40 C library, the nearest pair in the kit. The
 macros' hold there is 0.34 ns on the address and 0.40 to 0.42 ns on the data.
 After routing the worst hold in the block is a bank's data input, at
-+0.046 ns at the fast corner.
++0.076 ns at the fast corner (sign-off run of the base revision).
 
 Units and their interfaces
 --------------------------
@@ -492,14 +494,50 @@ Clocks, resets and scan
 3% of the period (0.24 ns on ``clk``, 0.6 ns on ``clk_reg``, 1.2 ns in shift)
 and hold uncertainty 0.05 ns.
 
-``clk`` enters at the south edge at the foot of the spine. At the slow corner
-its tree reaches the 19,934 registers 1.83 to 2.03 ns after the pin (mean
-1.94 ns). The macros' clock pins are left off that tree and fed by a short
-branch of their own from the clock pin, with a buffer beside each macro, which
-reaches them at 0.99 to 1.05 ns, about 0.9 ns ahead of the registers' mean.
-That lead covers the macros' hold of about 1 ns on their inputs and gives each
-read the same time back (see Read paths). ``clk_reg`` serves only the register
-port in the south band.
+``clk`` enters at the south edge at the foot of the spine (Metal4, 1,361.7 um
+from the west edge). The tree is built of the kit's buffers alone. A
+``sg13g2_buf_16`` beside the pin drives a trunk of five more levels of
+``sg13g2_buf_16`` (1, 2, 5, 13 and 13 cells), which spreads over the die. Below
+it, levels of ``sg13g2_buf_8`` and ``sg13g2_buf_4`` reach about 600 leaf
+buffers of ungated registers, and a few ``sg13g2_buf_1`` pad the shorter
+branches. The 365 clock gates hang off the trunk 1.1 to 1.5 ns after the pin,
+and each drives a subtree of one or two levels of its own (about 2,260 leaf
+buffers in all). A register sees 10 to 12 levels, and the tree has 3,670
+buffers for 19,934 registers. The clock nets are routed on Metal2 to Metal5
+with the default width and spacing, because timing repair after the tree
+stopped on the non-default rules. Nothing measures crosstalk on them.
+
+The macros' clock pins are left off that tree and fed by a branch of their own
+from the clock pin: ten ``sg13g2_buf_8`` at a fanout of at most four, with one
+beside each macro. That lead covers the macros' hold of about 1 ns on their
+inputs and gives each read the same time back (see Read paths). ``clk_reg``
+serves only the register port in the south band, through 73 buffers in five or
+six levels.
+
+The tree as built (``make clock-skew`` on the layout of the sign-off run of the
+base revision) reaches the registers at these times after the pin, midway
+between early and late arrival. Sign-off's own latest arrival for ``clk`` is
+2.08 ns at the slow corner, 1.33 ns at the typical one and 0.90 ns at the fast
+one.
+
+=======  ========  =====================  =====  ==================
+corner   clock     insertion (min-max)    mean   skew
+=======  ========  =====================  =====  ==================
+slow     clk       1.831-2.026 ns         1.935  0.195 ns
+slow     macros    0.994-1.052 ns         1.031  0.884-0.941 ns lead
+slow     clk_reg   0.901-0.927 ns         0.910  0.026 ns
+fast     clk       0.817-0.900 ns         0.857  0.083 ns
+fast     macros    0.437-0.480 ns         0.466  0.377-0.419 ns lead
+fast     clk_reg   0.384-0.398 ns         0.391  0.013 ns
+=======  ========  =====================  =====  ==================
+
+The insertion is set by distance and by the gates. The farthest registers lie
+about 3 mm (Manhattan) from the pin, which takes the trunk about 1.2 ns at the
+slow corner, and a gated branch adds the gate and its subtree on top. Trees
+with inverters, with a bound on the cluster diameter, with longer or shorter
+buffer spacing and with other slew aims were tried (run record *Clock tree
+insertion*). The best came 0.27 ns earlier but with 60 ps more skew and 0.4 ns
+less setup slack on the macro reads, so the buffer tree stays.
 
 Registers with an enable are clock-gated through ``jd_clock_gate``, a wrapper
 around the kit's latch-based gate ``sg13g2_slgcp_1``. Its ``test_enable`` is
@@ -619,9 +657,11 @@ pins on Metal3 at the same height on the west and east edges, one track
 (0.42 um) above the bit before, so the bus runs straight across the band.
 Nothing pulls the two register stages toward the edges, because every place on
 the line between the pins gives the same wire length, so each stage is kept in
-a pocket at its end of the band for the first placements. Every port of the
-block but the clocks has a buffer, which also gives hold repair a cell to work
-on at the pass-through inputs. The budgets of 4.0 ns in and out leave
+a pocket at its end of the band for the first placements. Every functional
+port of the block has a buffer, which also gives hold repair a cell to work on
+at the pass-through inputs. The clocks, ``scan_en`` and ``test_mode`` have
+none. ``scan_en`` drives the root of its own buffer tree directly and
+``test_mode`` is held constant in both modes. The budgets of 4.0 ns in and out leave
 8.0 - 4.0 - 0.24 - 0.32 = 3.44 ns from the west pins to the first stage, and
 about as much from the second stage to the east pins, so the stages sit at the
 edges and the 2.7 mm between them is one buffered cycle of ``clk``.
@@ -698,6 +738,12 @@ sits, hence the 30 um. Metal5 is also the only layer on which signals cross
 the macros, so the straps are made no denser than that.
 
 Static IR drop is at most 3% per rail (32 mV at the slow corner's 1.08 V), from
-the TopMetal1 pins to any cell or macro pin. A sign-off run on the current
-layout reported 5.2 mV, or 0.44%, as recorded in the run record *Floorplan at
-60% with stacked banks*.
+the TopMetal1 pins to any cell or macro pin. The sign-off run of the base
+revision reported 5.2 mV, or 0.44%, on VDD and 4.8 mV on VSS, with the supply
+fed at both ends of every TopMetal1 strap.
+
+Three things are not checked at all. The current density of the straps, rails
+and vias is not held to the technology's limits, dynamic drop is not analysed,
+and the static figure assumes the chip's grid holds the TopMetal1 pins at the
+nominal supply. Decoupling comes only from the cells and the macros, since the
+fill cells carry no decap.
