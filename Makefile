@@ -27,7 +27,7 @@ cts: $(RESULTS)/4_1_cts.odb
 route: $(RESULTS)/5_2_route.odb
 finish: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
-picture: $(RESULTS)/$(DESIGN).png
+picture: $(RESULTS)/$(DESIGN).jpg
 flow: route
 
 $(RESULTS) $(LOGS):
@@ -93,8 +93,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/gds.stamp | $(LOGS)
 # The picture shows the placed design, where the cells can still be seen under the wiring.
 $(RESULTS)/picture.stamp: $(RESULTS)/3_3_place.odb FORCE
 	$(call stamp,picture,$(RESULTS)/3_3_place.def flow/picture.tcl)
-$(RESULTS)/$(DESIGN).png: $(RESULTS)/picture.stamp | $(LOGS)
-	PICTURE_DEF=$(RESULTS)/3_3_place.def PICTURE_PNG=$@ $(PICTURE) > $(LOGS)/picture.log 2>&1
+$(RESULTS)/$(DESIGN).jpg: $(RESULTS)/picture.stamp | $(LOGS)
+	PICTURE_DEF=$(RESULTS)/3_3_place.def PICTURE_FILE=$@ $(PICTURE) > $(LOGS)/picture.log 2>&1
 
 # Floorplan and scan targets of the placed design
 PYTHON ?= python3

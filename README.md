@@ -11,7 +11,7 @@ sweep lanes (`LANES = 2`), so it serves four carrier-sectors with eight SRAM
 macros. Two revisions are delivered: the base revision `jd_solver` and rev B
 (`jd_solver_revb`), a change order applied as an ECO on the routed database.
 
-![Placed layout of jd_solver](doc/layout.png)
+![Placed layout of jd_solver](doc/layout.jpg)
 
 The picture shows the placed cells and macros of the base revision (north:
 response buffers; east and west edges: each lane's coefficient banks and, lower,
