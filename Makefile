@@ -324,7 +324,7 @@ FINAL := $(RESULTS)/6_final
 MODES := func shift
 
 CI_STEPS := lint model-check signoff-ci lanes-test ci-flow check-flow-bad ci-equiv ci-early check-floorplan \
-	check-floorplan-bad scan-sim reset-x revb-equiv ci-early-revb
+	check-floorplan-bad scan-sim reset-x antenna-strict-bad revb-equiv ci-early-revb
 
 ci:
 	@passed=0; failed=0; failures=; \
@@ -463,11 +463,64 @@ reset-x: $(FINAL).odb
 		echo "the missing reset was not caught"; exit 1; fi
 	@grep -m 1 'RESET FAIL' $(CI_RESET)/unreset.log && echo "missing reset caught"
 
+# Antennas behind a higher metal
+# The kit's antenna deck takes a gate as protected when a diode lies anywhere on its net, even where
+# only a higher metal joins them. A stricter copy made at run time counts each layer until a diode is
+# joined, on the final GDS of both levels side by side. The check must fail on a copy of the layout
+# without the router's diodes, and on a missing GDS.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_THREADS := 4
+ANTENNA_CHECK = $(PYTHON) flow/check_antennas.py --kit-deck $(ANTENNA_DECK) --klayout $(KLAYOUT) \
+	--threads $(ANTENNA_THREADS) --top $(DESIGN)
+ANTENNA_BAD := build/antenna_bad
+
+.PHONY: antenna-strict antenna-strict-bad
+antenna-strict:
+	@$(ANTENNA_CHECK) --gds $(RESULTS)/6_final.gds --work $(RESULTS)/antenna_strict \
+		> $(RESULTS)/antenna_strict.txt 2>&1 & base=$$!; \
+	$(ANTENNA_CHECK) --gds $(REVB_RESULTS)/6_final.gds --work $(REVB_RESULTS)/antenna_strict \
+		> $(REVB_RESULTS)/antenna_strict.txt 2>&1; revb=$$?; \
+	wait $$base; base=$$?; \
+	cat $(RESULTS)/antenna_strict.txt $(REVB_RESULTS)/antenna_strict.txt; \
+	test $$base -eq 0 && test $$revb -eq 0
+
+antenna-strict-bad: $(RESULTS)/6_final.gds
+	rm -rf $(ANTENNA_BAD) && mkdir -p $(ANTENNA_BAD)
+	$(PYTHON) tests/remove_diodes.py $(RESULTS)/6_final.gds $(ANTENNA_BAD)/no_diodes.gds --top $(DESIGN)
+	@if $(ANTENNA_CHECK) --gds $(ANTENNA_BAD)/no_diodes.gds --work $(ANTENNA_BAD)/no_diodes \
+		> $(ANTENNA_BAD)/no_diodes.txt 2>&1; then cat $(ANTENNA_BAD)/no_diodes.txt; \
+		echo "the missing diodes were not caught"; exit 1; fi
+	@cat $(ANTENNA_BAD)/no_diodes.txt; grep -q '^FAIL Ant\.b_' $(ANTENNA_BAD)/no_diodes.txt
+	@if $(ANTENNA_CHECK) --gds $(ANTENNA_BAD)/absent.gds --work $(ANTENNA_BAD)/absent > $(ANTENNA_BAD)/absent.txt 2>&1; then \
+		echo "a missing GDS passed"; exit 1; fi
+	@cat $(ANTENNA_BAD)/absent.txt
+	@echo "missing diodes and missing GDS caught"
+
+# The kit's extra DRC rules
+# Sign-off leaves them out (see the configurations), so they run here on the final GDS of both levels,
+# each from a copy of its configuration with the extra rules on, side by side on three cores each.
+DRC_EXTRA := build/drc_extra
+.PHONY: drc-extra
+drc-extra:
+	rm -rf $(DRC_EXTRA) && mkdir -p $(DRC_EXTRA)
+	for level in $(DESIGN) $(DESIGN)_revb; do \
+		sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$$level.toml > $(DRC_EXTRA)/$$level.toml; \
+		grep -q '^extra_rules = true$$' $(DRC_EXTRA)/$$level.toml || exit 1; \
+	done
+	@signoff run $(DRC_EXTRA)/$(DESIGN).toml --only drc -j 3 --out $(DRC_EXTRA)/$(DESIGN) \
+		> $(DRC_EXTRA)/$(DESIGN).log 2>&1 & base=$$!; \
+	signoff run $(DRC_EXTRA)/$(DESIGN)_revb.toml --only drc -j 3 --out $(DRC_EXTRA)/$(DESIGN)_revb \
+		> $(DRC_EXTRA)/$(DESIGN)_revb.log 2>&1; \
+	wait $$base; \
+	grep -h '^PASS  drc\|^FAIL\|^SIGNOFF' $(DRC_EXTRA)/$(DESIGN).log $(DRC_EXTRA)/$(DESIGN)_revb.log; \
+	grep -q '^PASS  drc ' $(DRC_EXTRA)/$(DESIGN).log && grep -q '^PASS  drc ' $(DRC_EXTRA)/$(DESIGN)_revb.log
+
 # Sign-off
 # Every level is rebuilt to GDS and its hand-off views, rev B's ECO included, and then judged:
 # sign-off's whole run for each level, one after the other, and the project's own checks of what
-# sign-off does not measure. The verdict of each run is its last line; only SIGNOFF PASS is signed
-# off, and make fails otherwise.
+# sign-off does not measure. The strict antenna check runs beside them, since it takes about 25 minutes
+# on one core. The verdict of each run is its last line; only SIGNOFF PASS is signed off, and make
+# fails otherwise.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN := revb-equiv ci-equiv utilization clock-skew scan-sim reset-x lanes-test check-floorplan
@@ -485,11 +538,28 @@ keep_signoff = mkdir -p $(2)/handoff && cp build/signoff/$(1)/report.json $(2)/h
 signoff:
 	$(MAKE) --no-print-directory flow finish gds picture handoff revb
 	$(MAKE) --no-print-directory handoff-revb
-	@failed=; \
+	@$(MAKE) --no-print-directory antenna-strict > build/antenna_strict.log 2>&1 & antenna=$$!; \
+	failed=; \
 	for step in signoff-base signoff-revb $(SIGNOFF_OWN); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	wait $$antenna || failed="$$failed antenna-strict"; \
+	cat build/antenna_strict.log; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
+# Release: sign-off's release bars on both levels after make signoff, one run after the other, each in
+# a folder of its own. Nothing may be open.
+.PHONY: release
+release:
+	@mkdir -p build/release; failed=; \
+	for level in $(DESIGN) $(DESIGN)_revb; do \
+		signoff run signoff/$$level.toml --release -j $(THREADS) --out build/release/$$level \
+			> build/release/$$level.log 2>&1; status=$$?; \
+		tail -n 1 build/release/$$level.log; \
+		test $$status -eq 0 && tail -n 1 build/release/$$level.log | grep -q '^SIGNOFF PASS ' \
+			|| failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi
 
 signoff-base:
 	@rm -f $(call signoff_copies,$(DESIGN),$(RESULTS))
