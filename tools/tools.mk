@@ -21,7 +21,6 @@ KLAYOUT_BATCH = $(KLAYOUT) -zz -r
 
 EQCHECK := eqcheck
 POPPY := poppy
-VERILATOR := verilator
 
 # A check's session on the layout, logged beside the check's reports
 LAYOUT_CHECK = $(LAYPNR) -threads $(THREADS) -no_splash -exit $(2) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
@@ -38,8 +37,8 @@ EQUIV_JOB = sed -e "s|@LIBERTY@|$(subst ' ','$(comma) ',$(foreach lib,$(EQUIV_LI
 	-e "s|@WALL@|$(EQUIV_WALL_SECONDS)|" -e "s|@THREADS@|$(THREADS)|" tools/equiv_job.yaml > $(1)/job.yaml
 EQUIV = cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > run.log 2>&1
 
-# Lint of the RTL: warnings are allowed, errors are not.
-LINT = $(VERILATOR) --lint-only -Wno-fatal -DFUNCTIONAL --top-module $(DESIGN) -GLANES=$(LANES)
+# Lint of the RTL: the simulator's elaboration at the built LANES, which fails on any error.
+LINT = $(POPPY) elab -DFUNCTIONAL --top $(DESIGN) -G LANES=$(LANES)
 
 # The four-state simulator runs a netlist from X with the kit's cell models and no timing.
 SIMULATE_X = $(POPPY) sim -f $(1) --top $(2) -nospecify -DFUNCTIONAL --threads $(THREADS) > $(3) 2>&1
