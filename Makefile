@@ -250,7 +250,7 @@ REVB_PATCHES := eco/revb_rtl.patch eco/revb_tb.patch
 
 revb-rtl: $(REVB)/patched.stamp
 
-$(REVB)/patched.stamp: $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/cells/*.v) $(REVB_PATCHES)
+$(REVB)/patched.stamp: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(REVB_PATCHES)
 	rm -rf $(REVB)/rtl $(REVB)/tb
 	mkdir -p $(REVB)
 	cp -r rtl tb $(REVB)/
@@ -319,7 +319,8 @@ CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_
 SRAM_MODELS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-CLOCK_GATE_MODEL := tb/cells/sg13g2_slgcp_1.v
+# The kit's cell models, for the clock gate in the RTL and for the netlists
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 FINAL := $(RESULTS)/6_final
 MODES := func shift
 
@@ -339,7 +340,7 @@ ci:
 	test $$failed -eq 0
 
 lint:
-	$(LINT) $(RTL_FILES) $(CLOCK_GATE_MODEL) $(SRAM_MODELS)
+	$(LINT) $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS)
 
 model-check:
 	$(PYTHON) model/jd_model.py --check
@@ -379,7 +380,7 @@ LANES_TB := tb/jd_tb_pkg.sv tb/jd_tb_downlink.sv tb/jd_tb_link.sv tb/jd_tb_model
 lanes-test:
 	@test -f tb/jd_lanes_tb.sv || { echo "tb/jd_lanes_tb.sv is missing"; exit 1; }
 	rm -rf $(CI_LANES) && mkdir -p $(CI_LANES)
-	echo $(LANES_TB) $(RTL_FILES) $(CLOCK_GATE_MODEL) $(SRAM_MODELS) | tr ' ' '\n' > $(CI_LANES)/lanes.f
+	echo $(LANES_TB) $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS) | tr ' ' '\n' > $(CI_LANES)/lanes.f
 	for lanes in 3 4; do \
 		$(call SIMULATE_RTL,$(CI_LANES)/lanes.f,jd_lanes_tb,$$lanes,+seed=1,$(CI_LANES)/lanes$$lanes.log); status=$$?; \
 		tail -n 3 $(CI_LANES)/lanes$$lanes.log; \
@@ -435,8 +436,7 @@ ci-equiv: $(FINAL).odb
 
 # Scan shift through every chain of the final netlist, which must fail on a copy with one chain cut
 CI_SCAN := build/ci_scan
-SCAN_SOURCES = tests/jd_scan_tb.sv $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-	$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SRAM_MODELS) -I$(CI_SCAN)
+SCAN_SOURCES = tests/jd_scan_tb.sv $(CELL_MODELS) $(SRAM_MODELS) -I$(CI_SCAN)
 scan-sim: $(FINAL).odb
 	rm -rf $(CI_SCAN) && mkdir -p $(CI_SCAN)
 	$(PYTHON) tests/scan_chains.py $(FINAL).v --header $(CI_SCAN)/chains.svh --log $(LOGS)/3_2_stitch.log \
@@ -451,7 +451,7 @@ scan-sim: $(FINAL).odb
 
 # Control outputs known after reset, from X, which must fail on a copy with dm_valid's reset removed
 CI_RESET := build/ci_reset
-RESET_SOURCES = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SRAM_MODELS)
+RESET_SOURCES = $(CELL_MODELS) $(SRAM_MODELS)
 reset-x: $(FINAL).odb
 	rm -rf $(CI_RESET) && mkdir -p $(CI_RESET)
 	$(PYTHON) tests/tie_pin.py $(FINAL).v $(CI_RESET)/unreset.v --instance 'u_output_unit.dm_valid$$*' --pin RESET_B
