@@ -12,3 +12,9 @@ stacked banks with pockets,Floorplan at 60% with stacked banks,2,detailed route,
 rev B ECO,Rev B on the routed layout,2,detailed route,1.093,0.000,0.013,,0,4867759
 whole sign-off,Sign-off of the base revision,2,sign-off,0.808,0.000,0.076,0,0,4558869
 whole sign-off rev B,Sign-off of rev B,2,sign-off,0.808,0.000,0.076,0,0,4558869
+worst paths by group,Worst paths by group,2,sign-off,0.807,0.000,0.076,,,4558869
+clock tree as built,Clock tree insertion,2,detailed route,0.916,0.000,0.046,,0,4558869
+clock tree with inverters,Clock tree insertion,2,detailed route,0.692,0.000,0.059,,,4558869
+clock tree with inverters of sizes 4 to 16,Clock tree insertion,2,detailed route,0.474,0.000,0.087,,,4558869
+extra DRC rules,Strict antennas and the extra DRC rules,2,sign-off,,,,,0,4558869
+strict antenna deck,Strict antennas and the extra DRC rules,2,sign-off,,,,,0,4558869
