@@ -89,9 +89,10 @@ Record rules (every dropped record is counted in DROPS):
   arrived, field 0 first. Otherwise it is dropped.
 * Each field of a set is taken once. A second record of a field that was
   already taken is dropped.
-* When an antenna-0 response record starts for a carrier-sector of a lane
-  while that lane's bank for another carrier-sector still lacks a field, the missing
-  field is counted as lost and the bank is released.
+* When the header of any response record is taken for a carrier-sector of a
+  lane, each of that lane's two banks whose responses all arrived but which
+  still lacks a field, the bank of the header's own carrier-sector included,
+  has its missing fields counted as lost and is released.
 * ``fe_ready`` is 0 while the buffer behind the next beat is full, while the
   core is in reset, and after a core reset until the register port's
   configuration has reached the core.

@@ -181,6 +181,14 @@ a timeslot after its last field 0. It deadlocks at cycle 137,585 at the limits
 (field 0 of carrier-sector 4 holds lane 0's waiting area while the lane waits
 for field 1 of carrier-sector 0) and exits 1, which shows the check working.
 
+``python3 model/schedule.py --check`` runs the breaks of the specification's
+section Schedules (Correlator) through the model: a set that is broken while
+the correlator holds it ends with a bank abort and the next set starts from
+idle, and a later break leaves the correlator's set alone. ``--order repeat``
+sends antenna 0 of the second carrier-sector twice, as the bench's
+``zero_code`` run does, and the copy then follows antenna 7 without a gap.
+``jd_model.py --check`` calls the same check.
+
 Test cases
 ----------
 

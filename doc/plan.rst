@@ -201,6 +201,27 @@ loads into one macro while antenna ``a`` is read from the other, and antenna 0
 of the next carrier-sector loads behind antenna 7, so in steady state the
 correlator does not wait for the link.
 
+An antenna starts in the cycle after the last chip of the antenna before, if
+it is wholly in its macro when that last chip begins and, for antenna 0, its
+lane has an empty bank. Antennas then follow each other every 2,076 cycles,
+from antenna 7 of one carrier-sector to antenna 0 of the next as well.
+Otherwise the correlator goes idle and starts the antenna as soon as it is
+ready, with a priming chip of four cycles ahead of the first tile.
+
+A break (``rsp_break``) ends the set that the input unit is loading. The
+correlator takes that set as its own from the cycle in which it claims the
+bank for antenna 0 until the first beat of a later antenna 0 enters the
+buffer. A break within that time breaks the correlator's set. The correlator
+then finishes the antenna it holds, if any, starts no further antenna of the
+set and signals ``bank_abort`` once its pipeline and bus queue are empty,
+about 20 cycles after the last chip. The next set starts from idle, at the
+earliest in the cycle after the abort. A later break leaves the correlator's
+set alone, and the next antenna 0 still follows antenna 7 without a gap if it
+is loaded in time. For example, when antenna 0 of carrier-sector 1 is sent
+twice while carrier-sector 0 is on antenna 7, the copy needs 496 cycles to
+load and follows antenna 7 at once, so antennas 1 to 7 of carrier-sector 1
+start exactly 16,608 cycles after those of carrier-sector 0.
+
 The 16 diagonal sums are copied to a holding register at the end of antenna 7.
 The reciprocal unit reads only the holding register and writes its 32 words in
 bus cycles that the correlator leaves free. The correlator writes 188 words an
@@ -439,9 +460,10 @@ Input unit to correlator (responses):
 * ``rsp_valid``, ``rsp_ready``, ``rsp_data[47:0]`` (one payload beat),
   ``rsp_first`` (first beat of an antenna record), ``rsp_last``,
   ``rsp_sector[3:0]``, ``rsp_antenna[2:0]`` (valid with every beat).
-* ``rsp_break`` (one-cycle pulse): the set in progress is broken. The
-  correlator finishes or drops the antenna it holds and does not complete the
-  bank; it signals ``bank_abort`` for it.
+* ``rsp_break`` (one-cycle pulse): the set that the input unit is loading is
+  broken. If the correlator is still on that set, it finishes the antenna it
+  holds, does not complete the bank and signals ``bank_abort`` for it. When
+  the next set starts is given under Schedules, in section Correlator.
 
 Only records that pass the record rules reach the correlator, so the
 correlator sees antennas 0 to 7 of one carrier-sector in order, or a break.

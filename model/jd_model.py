@@ -643,6 +643,13 @@ def _check_record_rules():
     assert model.fields == [(0, 0), (4, 0)] and model.lost == 1 and model.dropped == 0
 
 
+def _check_set_after_break():
+    import schedule
+
+    failures = schedule.check_breaks()
+    assert not failures, "; ".join(failures)
+
+
 CHECKS = [
     _check_rounding,
     _check_reciprocal,
@@ -655,6 +662,7 @@ CHECKS = [
     _check_rev_b_and_flags,
     _check_link_records,
     _check_record_rules,
+    _check_set_after_break,
 ]
 
 

@@ -18,3 +18,7 @@ clock tree with inverters,Clock tree insertion,2,detailed route,0.692,0.000,0.05
 clock tree with inverters of sizes 4 to 16,Clock tree insertion,2,detailed route,0.474,0.000,0.087,,,4558869
 extra DRC rules,Strict antennas and the extra DRC rules,2,sign-off,,,,,0,4558869
 strict antenna deck,Strict antennas and the extra DRC rules,2,sign-off,,,,,0,4558869
+bench margin,Bench run time,2,bench,,,,,,
+mutants seed 1 rerun,Set start after a break and a second mutant draw,2,mutants,,,,,,
+mutants seed 2,Set start after a break and a second mutant draw,2,mutants,,,,,,
+mutants seed 2 rerun,Set start after a break and a second mutant draw,2,mutants,,,,,,

@@ -730,12 +730,13 @@ module jd_solver_tb;
     if (answered_early == 0) bench_fail("no status read was answered before the core left reset");
 
     // Lane 1 solves field 0 of carrier-sector LANES + 1 while field 0 of
-    // carrier-sector 1 waits in its waiting area. The responses of 1 lose
-    // field 1 of LANES + 1, and antenna 0 of a new timeslot of LANES + 1 then
-    // loses field 1 of 1, whose waiting field 0 must still be solved. Lane 0
-    // then takes seven timeslots without fields and antenna 0 of an eighth,
-    // which bring the lost fields to 16 (DROPS bit 20). The core must use the
-    // port's registers.
+    // carrier-sector 1 waits in its waiting area. A stray antenna 5 of
+    // LANES + 1 loses its field 1 at once, so the field 1 record after it is
+    // refused and the responses of 1 lose nothing. Antenna 0 of a new
+    // timeslot of LANES + 1 then loses field 1 of 1, whose waiting field 0
+    // must still be solved. Lane 0 then takes seven timeslots without fields
+    // and antenna 0 of an eighth, which bring the lost fields to 16 (DROPS
+    // bit 20). The core must use the port's registers.
     phase = "traffic after the sweep";
     wait_fe_ready(3000);
     read_config(cfg);
@@ -743,6 +744,9 @@ module jd_solver_tb;
     expect_field_as(data, list[0], 0, cfg, 1);
     responses_as(data, list[0], lanes + 1, beats);
     field_as(data, list[0], 0, lanes + 1, beats);
+    responses_as(data, list[0], lanes + 1, beats, 5, 5);
+    field_as(data, list[0], 1, lanes + 1, beats);
+    drops += 2;
     responses_as(data, list[0], 1, beats);
     field_as(data, list[0], 0, 1, beats);
     responses_as(data, list[0], lanes + 1, beats, 0, 0);
@@ -828,10 +832,12 @@ module jd_solver_tb;
 
   // With twice set, antenna 0 of the second carrier-sector is sent twice. The
   // copy breaks the set just begun while antenna 7 of the first is still in
-  // the correlator, and the first must finish as usual.
+  // the correlator, and the first must finish as usual. The copy is loaded in
+  // time to follow antenna 7 without a gap, which the link's pace shows.
   task automatic test_plain(string name, int idle, int ready, bit twice = 0);
     jd_case data = load_case(name);
     bit [48:0] beats [$];
+    int list [$];
     watchdog_cycles = 600_000;
     link.idle_percent = idle;
     out.ready_mode = ready >= 100 ? READY_ALWAYS : READY_RANDOM;
@@ -840,7 +846,6 @@ module jd_solver_tb;
     out.expect_case(data);
     phase = "traffic";
     if (twice) begin
-      int list [$];
       int r;
       data.sectors(list);
       if (list.size() < 2) bench_fail($sformatf("case %s needs two carrier-sectors", name));
@@ -852,7 +857,33 @@ module jd_solver_tb;
     link.send(beats);
     drain();
     check_case_status(data);
+    if (twice) check_antenna_pace(data, list[0], list[1]);
   endtask
+
+  // With the link never idle, a response header waits behind the antenna
+  // before it, which waits for its half of the buffer, so from antenna 3 on
+  // the link takes headers at the correlator's pace. Antennas follow each
+  // other without a gap, also from antenna 7 of one set to antenna 0 of the
+  // next after a break, so each header comes one antenna time after the one
+  // before and one set time after the same antenna of the first set. The
+  // repeated antenna 0 adds one header to the stream.
+  function automatic void check_antenna_pace(jd_case data, int first, int second);
+    longint taken [2][8];
+    for (int a = 3; a < 8; a++) begin
+      taken[0][a] = link.header_cycle[data.find_record(0, first, a)];
+      taken[1][a] = link.header_cycle[data.find_record(0, second, a) + 1];
+      if (taken[1][a] - taken[0][a] != 8 * ANTENNA_CYCLES)
+        bench_fail($sformatf("antenna %0d of carrier-sector %0d was taken %0d cycles after that of carrier-sector %0d, expected %0d (set start after the break)",
+                             a, second, taken[1][a] - taken[0][a], first, 8 * ANTENNA_CYCLES));
+      for (int s = 0; s < 2 && a > 3; s++)
+        if (taken[s][a] - taken[s][a - 1] != ANTENNA_CYCLES)
+          bench_fail($sformatf("antenna %0d of carrier-sector %0d was taken %0d cycles after antenna %0d, expected %0d",
+                               a, s ? second : first, taken[s][a] - taken[s][a - 1], a - 1, ANTENNA_CYCLES));
+    end
+    if (!failed)
+      $display("antennas 3 to 7 of both carrier-sectors taken %0d cycles apart, %0d between the sets",
+               ANTENNA_CYCLES, 8 * ANTENNA_CYCLES);
+  endfunction
 
   // register map, then changes in flight
   task automatic test_regport();
@@ -933,7 +964,8 @@ module jd_solver_tb;
         traffic_done = 1;
       end
       while (!traffic_done) begin
-        repeat (1000 + $urandom_range(5000)) @(posedge clk);
+        int gap = 1000 + $urandom_range(5000);
+        for (int i = 0; i < gap && !traffic_done; i++) @(posedge clk);
         if (traffic_done) break;
         mask_changes++;
         regs.write(ADDR_MASK, {16'h0, mask_changes % 2 ? ~data.cfg.mask : data.cfg.mask});

@@ -17,6 +17,7 @@ package jd_tb_pkg;
 
   localparam int RECORDS_PER_FIELD = 352;
   localparam int FIELD_BEATS       = 176;
+  localparam int ANTENNA_CYCLES    = 2_076;
 
   // budgets
   localparam int FIELD_BUDGET    = 34_500;
