@@ -523,7 +523,7 @@ drc-extra:
 # fails otherwise.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
-SIGNOFF_OWN := revb-equiv ci-equiv utilization clock-skew scan-sim reset-x lanes-test check-floorplan
+SIGNOFF_OWN := revb-equiv ci-equiv utilization clock-skew worst-paths scan-sim reset-x lanes-test check-floorplan
 
 .PHONY: signoff signoff-base signoff-revb
 
