@@ -5,7 +5,10 @@ The signing runs left out the kit's extra DRC rules, which had last passed on
 an earlier outline, and their antenna check reads the router's view and the
 kit's deck only. Both gaps were closed on the final GDS of both levels, the
 layouts of the sign-off run of commit a85b011 (MD5 ``cd13156b...`` for
-``jd_solver`` and ``9201bf10...`` for ``jd_solver_revb``).
+``jd_solver`` and ``9201bf10...`` for ``jd_solver_revb``). The release build of
+commit 6499d44 made the same layouts: its final DEF files are equal byte for
+byte, and KLayout's layout comparison found its GDS files identical to these
+(the files differ only in their time stamps).
 
 Extra DRC rules
 ---------------

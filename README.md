@@ -16,52 +16,73 @@ macros. Two revisions are delivered: the base revision `jd_solver` and rev B
 The picture shows the placed cells and macros of the base revision (north:
 response buffers; east and west edges: each lane's coefficient banks and, lower,
 its iterate store; south band: output unit, register port and the pass-through).
-It is made by `make picture`.
+It is made by `make picture` (`build/jd_solver/jd_solver.jpg`, copied here).
 
 ## Status
 
-Both revisions are signed off. In one run of `make signoff` on the layout
-built at commit a85b011, the base revision `jd_solver` gave SIGNOFF PASS (29
-checks) and rev B `jd_solver_revb` gave SIGNOFF PASS (30 checks, frozen
-included), and rev B's routed netlist was proved equal to its patched RTL. The
-project's own checks in that run passed too (scan shift, reset from X,
-LANES = 3 and 4, floorplan, utilization, clock skew). The run records in
-`runs/` are "Sign-off of the base revision" and "Sign-off of rev B".
-The figures below come from that run unless the table names another. The RTL
-is frozen at commit 5a7a0a3 (see "RTL freeze").
+Release 1.0. Both revisions are signed off at commit 6499d44. From an empty
+build folder, `make signoff SIGNOFF_ARGS=--record` rebuilt both revisions and
+their hand-off views and gave SIGNOFF PASS for the base revision `jd_solver`
+(29 checks) and for rev B `jd_solver_revb` (30 checks, frozen
+included). Rev B's routed netlist was proved equal to its patched RTL, and the
+project's own checks in that run passed: strict antennas on both layouts,
+equivalence of the base netlist, scan shift, reset from X, LANES = 3 and 4,
+floorplan, utilization, clock skew and the worst paths by group. `make release`
+then gave SIGNOFF PASS under the release bars for both levels (30 and 31
+checks, the record against `runs/signoff.csv` included). The run record
+is "Release 1.0 sign-off" in `runs/`, and the table below comes from that run
+unless it names another. The RTL is frozen at commit 5a7a0a3 (see
+"RTL freeze").
+
+The signing runs use the kit's DRC deck without its extra rules
+(`[decks] extra_rules = false`, as a release of this size does too). The extra
+rules ran separately on the same layouts with `make drc-extra` and passed with
+no marker (run record "Strict antennas and the extra DRC rules").
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 3% setup uncertainty | 8.0 ns | +0.808 ns setup slack (func, slow); +3.18 ns at fast | sign-off, whole run |
-| hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.076 ns (func, fast); +0.116 ns at slow | sign-off, whole run |
-| register port clock | 20.0 ns, asynchronous | met (slack in both modes) | sign-off, whole run |
-| scan shift | 40 ns, 16 chains | met; flush of all 16 chains passes | sign-off; `make scan-sim` |
-| lane field | at most 34,500 cycles | 32,946 | bench workload run (sign-off) |
+| core clock, slow corner, 5% OCV, 3% setup uncertainty | 8.0 ns | +0.808 ns setup slack (func, slow); +3.18 ns at fast | sign-off |
+| hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.076 ns (func, fast); +0.116 ns at slow | sign-off |
+| register port clock | 20.0 ns, asynchronous | met in both modes | sign-off |
+| scan shift | 40 ns, 16 chains | +5.74 ns setup, +0.077 ns hold; all 16 chains flush | sign-off; `make scan-sim` |
+| lane field | at most 34,500 cycles | 32,946 | bench workload run |
 | correlator timeslot | at most 17,000 cycles | 16,632 | bench workload run |
 | subframe, 4 carrier-sectors x 3 timeslots | at most 625,000 cycles | 429,110 | bench workload run |
-| instances | about 100,000 | 86,512 synthesized, 104,159 routed (no fill) | first synthesis; `make utilization` |
-| die | under 7 mm2, about 1.6:1 | 2686.08 x 1697.22 um, 4.559 mm2, 1.583:1 | layout |
+| instances | about 100,000 | 86,504 synthesized, 104,159 placed (no fill) | sign-off size and routing |
+| die | under 7 mm2, about 1.6:1 | 2686.08 x 1697.22 um, 4.559 mm2, 1.583:1 | sign-off |
 | starting utilization | 60% | 60.1% | `make check-floorplan` |
-| signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing |
-| static IR drop | 3% per rail | 0.44% (5.2 mV) on the workload's 83.3 mW | sign-off, whole run |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 carry all signal wire | sign-off routing |
+| static IR drop | 3% per rail | 0.44% (5.2 mV) on the workload's 83.3 mW | sign-off |
 | full scan and clock gating | required | 20,273 scan flops in 16 chains, 365 clock gates | layout; `make scan-sim` |
-| DRC and LVS | clean | 0 markers (kit deck without its extra rules), LVS clean | sign-off, whole run |
+| DRC and LVS | clean | 0 markers, LVS clean; extra rules 0 markers | sign-off; `make drc-extra` |
+| antennas | clean | clean in sign-off and in the strict deck on both levels | sign-off; `make antenna-strict` |
+| clock insertion and skew (slow) | for the chip | mean 1.935 ns, skew 0.195 ns | `make clock-skew` |
+| bench | coverage and mutant bars | 99.1% lines, 97.9% branches; mutants 93% all, 85% control | sign-off |
 | rev B equivalence with its RTL | proved | proved | `make revb-equiv` |
 
-## Open items
+## Open items and what is not checked
 
+- Nothing is pending in sign-off for either level.
 - Rev B's 72 gates sit beside the write-back registers, not in the strip
   reserved at each store's pin edge, which the registers are 80 to 155 um from.
-- The kit's extra DRC rules were left out of the signing run (`[decks] extra_rules
-  = false`); they passed on the first full run, on an earlier outline of the same
-  design, and were not run on the final one.
-- Five mutants survive the bench (run record "Mutants and the bench runs that catch
-  them" gives each and why no port-level test reaches it). The bars are met.
-- The bench's twelve runs take 30 to 38 s against sign-off's 40 s when the machine
-  is loaded.
-- Lane size came out at about 28,700 instances against the plan's 17,000, so the
-  block was built with two lanes (run record "First synthesis and the choice of
-  LANES"). Four carrier-sectors are served, not eight.
+- Eleven mutants survive, five of the first draw and six of the second,
+  because no port-level test that we could find reaches them (run records "Mutants and the bench runs that catch them" and "Set start
+  after a break and a second mutant draw" give each and why). Both bars are met
+  in both draws.
+- The bench's twelve runs take 26 to 36 s against the 40 s declared, depending
+  on the load, and could not be shortened without dropping stimulus, so both
+  sign-off configurations set `patience = 2` (run record "Bench run time").
+- The clock's mean insertion is 1.94 ns at the slow corner. Trees with
+  inverters were up to 0.27 ns shorter but had more skew and less read margin,
+  so the buffer tree stays (run record "Clock tree insertion").
+- `scan_en` and `test_mode` have no buffer at their pins. `scan_en` drives the
+  root of its buffer tree directly (0.47 pF at the typical corner).
+- Not checked at all: current density of the grid, crosstalk and dynamic
+  drop.
+- Lane size came out at about 28,700 instances against the plan's 17,000, so
+  the block is built with two lanes (run record "First synthesis and the choice
+  of LANES"). Four carrier-sectors are served, not eight, and the timeslot
+  figure is the correlator's own busy time per carrier-sector (CORR_MAX).
 
 ## RTL freeze
 
@@ -79,12 +100,16 @@ command, which is the project's sign-off and is not part of the repository.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: lint, model checks, sign-off's RTL and bench checks, the LANES = 3 and 4 test, the full flow through detailed routing with its checks, equivalence of the routed netlist, early sign-off, floorplan and scan checks, rev B's ECO and equivalence |
+| `make ci` | the test command: lint, model checks, sign-off's RTL, bench, coverage and mutant checks, the LANES = 3 and 4 test, the full flow through detailed routing with its checks, equivalence of the routed netlist, early sign-off, floorplan, scan and reset checks, the strict antenna check on a layout without its diode, rev B's ECO and equivalence |
 | `make flow finish gds` | the base revision from RTL to GDS under `build/jd_solver/` |
 | `make revb` | rev B: patched RTL, synthesis, ECO on the routed database, GDS |
 | `make handoff`, `make handoff-revb` | hand-off views of the base revision and of rev B, each in its level's `handoff/` folder: GDS, LEF, Liberty per corner, SPEF, SDC and netlist |
 | `make pin-table` | the pin and supply tables of the integration notes, from the hand-off LEF |
-| `make signoff` | rebuilds every level with its hand-off views, runs sign-off on both revisions and the project's own checks, and puts each revision's sign-off report beside its views |
+| `make signoff` | rebuilds every level with its hand-off views, runs sign-off on both revisions, the strict antenna check and the project's own checks, and puts each revision's sign-off report beside its views |
+| `make release` | sign-off's release bars on both levels, after `make signoff` |
+| `make drc-extra` | the kit's extra DRC rules on the final GDS of both levels (over an hour each) |
+| `make antenna-strict` | the stricter antenna deck on the final GDS of both levels (about 25 minutes) |
+| `make clock-skew`, `make worst-paths`, `make utilization` | clock insertion and skew, the worst path of each group, utilization as specified |
 
 `build/` is a link to a cache folder on the machine where the work is done; a
 fresh checkout makes it as a plain folder.
