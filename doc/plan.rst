@@ -527,7 +527,8 @@ and each drives a subtree of one or two levels of its own (about 2,260 leaf
 buffers in all). A register sees 10 to 12 levels, and the tree has 3,670
 buffers for 19,934 registers. The clock nets are routed on Metal2 to Metal5
 with the default width and spacing, because timing repair after the tree
-stopped on the non-default rules. Nothing measures crosstalk on them.
+stopped on the non-default rules. Crosstalk is not analysed, on the clock nets
+or on any other net.
 
 The macros' clock pins are left off that tree and fed by a branch of their own
 from the clock pin: ten ``sg13g2_buf_8`` at a fanout of at most four, with one
