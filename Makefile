@@ -325,7 +325,7 @@ FINAL := $(RESULTS)/6_final
 MODES := func shift
 
 CI_STEPS := lint model-check signoff-ci lanes-test ci-flow check-flow-bad ci-equiv ci-early check-floorplan \
-	check-floorplan-bad scan-sim reset-x antenna-strict-bad revb-equiv ci-early-revb
+	check-floorplan-bad scan-sim reset-x antenna-strict-bad current-density-bad revb-equiv ci-early-revb
 
 ci:
 	@passed=0; failed=0; failures=; \
@@ -496,6 +496,35 @@ antenna-strict-bad: $(RESULTS)/6_final.gds
 	@cat $(ANTENNA_BAD)/absent.txt
 	@echo "missing diodes and missing GDS caught"
 
+# Current density of the supply grid
+# Sign-off's drop analysis writes the current of every grid segment but holds none to a limit, so the
+# segments of the last whole run of each level are held to the kit's DC limits here.
+CURRENT_CHECK = $(PYTHON) flow/check_current_density.py --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(foreach macro,$(MACROS),--macro-lef $(KIT)/sg13g2_sram/lef/$(macro).lef)
+CURRENT_CASES := tests/cases/current_density
+.PHONY: current-density current-density-bad
+current-density:
+	@failed=; \
+	for level in $(DESIGN) $(DESIGN)_revb; do \
+		$(CURRENT_CHECK) --def build/$$level/6_final.def --currents VDD=build/signoff/$$level/ir/VDD.current.csv \
+			--currents VSS=build/signoff/$$level/ir/VSS.current.csv > build/$$level/current_density.txt 2>&1 \
+			|| failed="$$failed $$level"; \
+		echo "== $$level"; cat build/$$level/current_density.txt; \
+	done; \
+	test -z "$$failed"
+
+current-density-bad: | $(RESULTS)
+	@for case in over malformed absent; do \
+		if $(CURRENT_CHECK) --def $(CURRENT_CASES)/grid.def --currents VDD=$(CURRENT_CASES)/$$case.csv \
+			> $(RESULTS)/current_density_$$case.txt 2>&1; then \
+			cat $(RESULTS)/current_density_$$case.txt; echo "current density passed on $$case.csv"; exit 1; fi; \
+		grep -q '^FAIL current density' $(RESULTS)/current_density_$$case.txt || exit 1; \
+	done
+	@grep -q '^VDD   Metal1 .* FAIL$$' $(RESULTS)/current_density_over.txt
+	@grep -q '^VDD   Via1 .* FAIL$$' $(RESULTS)/current_density_over.txt
+	@$(CURRENT_CHECK) --def $(CURRENT_CASES)/grid.def --currents VDD=$(CURRENT_CASES)/within.csv
+	@echo "over-limit, malformed and missing currents caught"
+
 # The kit's extra DRC rules
 # Sign-off leaves them out (see the configurations), so they run here on the final GDS of both levels,
 # each from a copy of its configuration with the extra rules on, side by side on three cores each.
@@ -523,7 +552,8 @@ drc-extra:
 # fails otherwise.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
-SIGNOFF_OWN := revb-equiv ci-equiv utilization clock-skew worst-paths scan-sim reset-x lanes-test check-floorplan
+SIGNOFF_OWN := revb-equiv ci-equiv utilization clock-skew worst-paths current-density scan-sim reset-x lanes-test \
+	check-floorplan
 
 .PHONY: signoff signoff-base signoff-revb
 
