@@ -765,8 +765,19 @@ the TopMetal1 pins to any cell or macro pin. The sign-off run of the base
 revision reported 5.2 mV, or 0.44%, on VDD and 4.8 mV on VSS, with the supply
 fed at both ends of every TopMetal1 strap.
 
-Three things are not checked at all. The current density of the straps, rails
-and vias is not held to the technology's limits, dynamic drop is not analysed,
-and the static figure assumes the chip's grid holds the TopMetal1 pins at the
-nominal supply. Decoupling comes only from the cells and the macros, since the
-fill cells carry no decap.
+The grid's DC current density is held to the kit's limits by
+``make current-density``, on the segment currents of sign-off's drop analysis
+at the workload's power. Each layer's largest current is taken over the
+narrowest shape of that layer in the grid (the 0.44 um rails, the 0.62 um
+Metal5 patches of the via stacks, the macros' 2.81 um pins) and each via
+array's over its fewest cuts, so the figure is an upper bound. The limits are
+the technology LEF's (1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5, 15 mA/um
+on TopMetal1, 0.4 mA a cut on Via1 to Via4 and 1.4 mA on TopVia1), which the
+kit's process specification gives for 11 years at 105 C. The rails carry the
+highest load, 0.21 mA/um on VDD or 21% of the limit, and every other layer is
+under 15% (run record *Current density of the supply grid*).
+
+Dynamic drop is not analysed, and the current density of signal wires is not
+checked, since the LEF gives no AC limits. The static figures assume that the
+chip's grid holds the TopMetal1 pins at the nominal supply. Decoupling comes only from the cells and the
+macros, since the fill cells carry no decap.
