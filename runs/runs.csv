@@ -24,3 +24,5 @@ mutants seed 2,Set start after a break and a second mutant draw,2,mutants,,,,,,
 mutants seed 2 rerun,Set start after a break and a second mutant draw,2,mutants,,,,,,
 release 1.0,Release 1.0 sign-off,2,sign-off,0.808,0.000,0.076,0,0,4558869
 release 1.0 rev B,Release 1.0 sign-off,2,sign-off,0.808,0.000,0.076,0,0,4558869
+current density check,Current density of the supply grid,2,sign-off,0.808,0.000,0.076,0,0,4558869
+current density check rev B,Current density of the supply grid,2,sign-off,0.808,0.000,0.076,0,0,4558869

@@ -20,19 +20,23 @@ It is made by `make picture` (`build/jd_solver/jd_solver.jpg`, copied here).
 
 ## Status
 
-Release 1.0. Both revisions are signed off at commit 6499d44. From an empty
-build folder, `make signoff SIGNOFF_ARGS=--record` rebuilt both revisions and
-their hand-off views and gave SIGNOFF PASS for the base revision `jd_solver`
-(29 checks) and for rev B `jd_solver_revb` (30 checks, frozen
-included). Rev B's routed netlist was proved equal to its patched RTL, and the
-project's own checks in that run passed: strict antennas on both layouts,
-equivalence of the base netlist, scan shift, reset from X, LANES = 3 and 4,
-floorplan, utilization, clock skew and the worst paths by group. `make release`
-then gave SIGNOFF PASS under the release bars for both levels (30 and 31
-checks, the record against `runs/signoff.csv` included). The run record
-is "Release 1.0 sign-off" in `runs/`, and the table below comes from that run
-unless it names another. The RTL is frozen at commit 5a7a0a3 (see
-"RTL freeze").
+Release 1.0. Both revisions are signed off at commit f6036d6, which adds the
+supply grid's current-density check to `make signoff` and leaves the layouts
+of commit 6499d44 unchanged (every final DEF equal byte for byte). In a fresh
+clone with an empty build folder, `make signoff SIGNOFF_ARGS=--record` rebuilt
+both revisions and their hand-off views and gave SIGNOFF PASS for the base
+revision `jd_solver` (28 checks) and for rev B `jd_solver_revb` (29 checks,
+frozen included). The lock check had nothing to compare in the clone, which
+has no reference copy of the locked limits beside it. Rev B's routed netlist
+was proved equal to its patched RTL, and the project's own checks in that run
+passed: strict antennas and current density on both layouts, equivalence of
+the base netlist, scan shift, reset from X, LANES = 3 and 4, floorplan,
+utilization, clock skew and the worst paths by group. `make release` at
+commit a589b1a (the same inputs) then gave SIGNOFF PASS under the release bars
+for both levels (30 and 31 checks, lock and the record against
+`runs/signoff.csv` included). The run record is "Current density of the supply
+grid" in `runs/`, and the table below comes from those runs unless it names
+another. The RTL is frozen at commit 5a7a0a3 (see "RTL freeze").
 
 The signing runs use the kit's DRC deck without its extra rules
 (`[decks] extra_rules = false`, as a release of this size does too). The extra
@@ -56,6 +60,7 @@ no marker (run record "Strict antennas and the extra DRC rules").
 | full scan and clock gating | required | 20,273 scan flops in 16 chains, 365 clock gates | layout; `make scan-sim` |
 | DRC and LVS | clean | 0 markers, LVS clean; extra rules 0 markers | sign-off; `make drc-extra` |
 | antennas | clean | clean in sign-off and in the strict deck on both levels | sign-off; `make antenna-strict` |
+| supply grid current density | within the kit's DC limits | worst layer Metal1 rails at 21% of the limit | `make current-density` |
 | clock insertion and skew (slow) | for the chip | mean 1.935 ns, skew 0.195 ns | `make clock-skew` |
 | bench | coverage and mutant bars | 99.1% lines, 97.9% branches; mutants 93% all, 85% control | sign-off |
 | rev B equivalence with its RTL | proved | proved | `make revb-equiv` |
@@ -77,8 +82,9 @@ no marker (run record "Strict antennas and the extra DRC rules").
   so the buffer tree stays (run record "Clock tree insertion").
 - `scan_en` and `test_mode` have no buffer at their pins. `scan_en` drives the
   root of its buffer tree directly (0.47 pF at the typical corner).
-- Not checked at all: current density of the grid, crosstalk and dynamic
-  drop.
+- Not checked at all: crosstalk, dynamic drop, current density of signal
+  wires, and metal density (the block has no metal fill, which is left to the
+  chip).
 - Lane size came out at about 28,700 instances against the plan's 17,000, so
   the block is built with two lanes (run record "First synthesis and the choice
   of LANES"). Four carrier-sectors are served, not eight, and the timeslot
@@ -100,7 +106,7 @@ command, which is the project's sign-off and is not part of the repository.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: lint, model checks, sign-off's RTL, bench, coverage and mutant checks, the LANES = 3 and 4 test, the full flow through detailed routing with its checks, equivalence of the routed netlist, early sign-off, floorplan, scan and reset checks, the strict antenna check on a layout without its diode, rev B's ECO and equivalence |
+| `make ci` | the test command: lint, model checks, sign-off's RTL, bench, coverage and mutant checks, the LANES = 3 and 4 test, the full flow through detailed routing with its checks, equivalence of the routed netlist, early sign-off, floorplan, scan and reset checks, the strict antenna check on a layout without its diode, the current-density check on bad inputs, rev B's ECO and equivalence |
 | `make flow finish gds` | the base revision from RTL to GDS under `build/jd_solver/` |
 | `make revb` | rev B: patched RTL, synthesis, ECO on the routed database, GDS |
 | `make handoff`, `make handoff-revb` | hand-off views of the base revision and of rev B, each in its level's `handoff/` folder: GDS, LEF, Liberty per corner, SPEF, SDC and netlist |
@@ -110,6 +116,7 @@ command, which is the project's sign-off and is not part of the repository.
 | `make drc-extra` | the kit's extra DRC rules on the final GDS of both levels (over an hour each) |
 | `make antenna-strict` | the stricter antenna deck on the final GDS of both levels (about 25 minutes) |
 | `make clock-skew`, `make worst-paths`, `make utilization` | clock insertion and skew, the worst path of each group, utilization as specified |
+| `make current-density` | the supply grid's segment currents from each level's last sign-off run, against the kit's DC limits |
 
 `build/` is a link to a cache folder on the machine where the work is done; a
 fresh checkout makes it as a plain folder.
