@@ -14,11 +14,10 @@ project's own checks. It took 55 minutes (3,312 s) and exited 0.
    SIGNOFF PASS jd_solver_revb: 30 passed; not applicable: rebuilt, levels, faults, record
    PASS antennas: 31 rules of the strict deck, no marker on build/jd_solver/6_final.gds
    PASS antennas: 31 rules of the strict deck, no marker on build/jd_solver_revb/6_final.gds
-   [eqcheck] Verdict: EQUIVALENT (exit 0)        (rev B's netlist against its patched RTL)
-   [eqcheck] Verdict: EQUIVALENT (exit 0)        (the base netlist against the RTL)
 
-The base revision's run took 25 minutes and rev B's 25 minutes at 8 cores.
-Scan shift (16 chains, and the cut chain caught), reset from X, LANES = 3 and 4,
+The equivalence checker proved rev B's netlist equal to its patched RTL and the
+base netlist equal to the RTL, each with exit status 0. The base revision's run
+took 25 minutes and rev B's 25 minutes at 8 cores. Scan shift (16 chains, and the cut chain caught), reset from X, LANES = 3 and 4,
 the floorplan check, utilization, clock skew and the worst paths by group
 passed too. Each level's hand-off folder holds its GDS, netlist, LEF, Liberty
 and SPEF at the slow, typical and fast corners, SDC for both modes, and that

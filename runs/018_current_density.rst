@@ -74,9 +74,9 @@ with an empty build folder and exited 0 after 51 minutes:
    SIGNOFF PASS jd_solver_revb: 29 passed; not applicable: lock, rebuilt, levels, faults, record
    PASS current density: every layer of every net within the kit's DC limits   (both levels)
    PASS antennas: 31 rules of the strict deck, no marker                       (both levels)
-   [eqcheck] Verdict: EQUIVALENT (exit 0)                                      (both netlists)
 
-The lock check had nothing to compare in the clone, which has no reference
+The equivalence checker proved both routed netlists equal to their RTL (exit
+status 0). The lock check had nothing to compare in the clone, which has no reference
 copy of the locked limits beside it; it passed in the release runs below. The
 final DEF of both levels came out equal byte for byte to those of release 1.0
 (commit 6499d44), every figure was the same, and the record left
