@@ -9,6 +9,8 @@ KLAYOUT := klayout
 
 # Synthesis reads its inputs from the environment that the Makefile exports.
 SYNTHESIZE = $(GATESYN) tools/synth.tcl
+# The same synthesis with the lane modules kept apart, for their areas
+LANE_SYNTHESIZE = $(GATESYN) tools/lane_synth.tcl
 
 # A layout stage is one session on one script; the stage's name selects the log.
 LAYOUT = $(LAYPNR) -threads $(THREADS) -no_splash -exit $(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
