@@ -65,11 +65,11 @@ module jd_lane (
   logic        fill_start;
   logic [3:0]  fill_code;
   logic [1:0]  fill_sweep;
-  logic        fill_done;
+  logic        first_row_ready;
+  logic        second_row_ready;
   logic        fill_request;
   logic [7:0]  fill_address;
   logic [47:0] fill_data;
-  logic        switch_buffer;
   logic [15:0] reciprocal_m;
   logic [5:0]  reciprocal_shift;
 
@@ -77,9 +77,12 @@ module jd_lane (
   logic        load_start;
   logic [4:0]  load_symbol;
   logic [3:0]  load_code;
+  logic [1:0]  load_slot;
+  logic [2:0]  load_order;
   logic        load_fresh;
   logic        load_double;
   logic        load_busy;
+  logic        load_settled;
   logic        area_write_request;
   logic [8:0]  area_write_address;
   logic [63:0] area_write_data;
@@ -227,9 +230,12 @@ module jd_lane (
     .load_start         (load_start),
     .load_symbol        (load_symbol),
     .load_code          (load_code),
+    .load_slot          (load_slot),
+    .load_order         (load_order),
     .load_fresh         (load_fresh),
     .load_double        (load_double),
     .load_busy          (load_busy),
+    .load_settled       (load_settled),
     .area_write_request (area_write_request),
     .area_write_address (area_write_address),
     .area_write_data    (area_write_data),
@@ -274,16 +280,19 @@ module jd_lane (
     .fill_start         (fill_start),
     .fill_code          (fill_code),
     .fill_sweep         (fill_sweep),
-    .fill_done          (fill_done),
-    .switch_buffer      (switch_buffer),
+    .first_row_ready    (first_row_ready),
+    .second_row_ready   (second_row_ready),
     .reciprocal_m       (reciprocal_m),
     .reciprocal_shift   (reciprocal_shift),
     .load_start         (load_start),
     .load_symbol        (load_symbol),
     .load_code          (load_code),
+    .load_slot          (load_slot),
+    .load_order         (load_order),
     .load_fresh         (load_fresh),
     .load_double        (load_double),
     .load_busy          (load_busy),
+    .load_settled       (load_settled),
     .y_slot             (y_slot),
     .y_value            (y_value),
     .select_valid       (select_valid),
@@ -316,11 +325,11 @@ module jd_lane (
     .fill_start       (fill_start),
     .fill_code        (fill_code),
     .fill_sweep       (fill_sweep),
-    .fill_done        (fill_done),
+    .first_row_ready  (first_row_ready),
+    .second_row_ready (second_row_ready),
     .fill_request     (fill_request),
     .fill_address     (fill_address),
     .fill_data        (fill_data),
-    .switch_buffer    (switch_buffer),
     .select_position  (select_position),
     .select_null      (select_null),
     .select_conjugate (select_conjugate),

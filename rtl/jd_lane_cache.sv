@@ -1,10 +1,11 @@
-// Coefficient cache of a sweep lane, double-buffered by code.
-// While a code is swept, its row (R0 row, R1 row, R1 column and reciprocal)
-// sits in the active buffer and the next code's row is read from the bank
-// into the fill buffer, which is copied to the active buffer at the code
-// change. Each MAC owns the entries of its code parity, in the order it uses
-// them: R0[k][j] at 0-7, R1[k][j] at 8-15 and R1[j][k] at 16-23, the last of
-// these rotated so that j = k comes at position 23.
+// Coefficient cache of a sweep lane, one row (R0 row, R1 row, R1 column and
+// reciprocal) for the code being swept. The next code's row is read from the
+// bank into the same entries while the last row of a code runs, each part
+// just behind that row's reads of it, and the sequencer holds the first two
+// rows of the new code until their parts have landed. Each MAC owns the
+// entries of its code parity, in the order it uses them: R0[k][j] at 0-7,
+// R1[k][j] at 8-15 and R1[j][k] at 16-23, the last of these rotated so that
+// j = k comes at position 23.
 
 module jd_lane_cache (
   input  logic             clk,
@@ -14,12 +15,11 @@ module jd_lane_cache (
   input  logic             fill_start,
   input  logic [3:0]       fill_code,
   input  logic [1:0]       fill_sweep,
-  output logic             fill_done,
+  output logic             first_row_ready,
+  output logic             second_row_ready,
   output logic             fill_request,
   output logic [7:0]       fill_address,
   input  logic [47:0]      fill_data,
-
-  input  logic             switch_buffer,
 
   input  logic [4:0]       select_position,
   input  logic [1:0]       select_null,
@@ -37,8 +37,10 @@ module jd_lane_cache (
   localparam logic [1:0] SEGMENT_COLUMN = 2'd2;
 
   // fill program
-  // Steps 0-7 read the R1 row, 8-23 the R1 column, 24-39 the R0 row by
-  // block of four codes (some steps read nothing) and 40 the reciprocal.
+  // Step 0 reads the reciprocal, 1-8 the R1 row, 9-24 the R0 row by block of
+  // four codes (some steps read nothing) and 25-40 the R1 column. A part is
+  // overwritten only after the last row of the old code has read it, because
+  // that row takes the column first and then the R0 row.
   logic       fill_active;
   logic [5:0] step;
   logic [3:0] target_code;
@@ -102,6 +104,7 @@ module jd_lane_cache (
   logic [2:0] pair;
   logic [1:0] pair_first;
   logic [1:0] pair_second;
+  logic [3:0] row_step;
 
   assign block = target_code[3:2];
   assign row = target_code[1:0];
@@ -115,30 +118,28 @@ module jd_lane_cache (
     segment = SEGMENT_R0;
     reciprocal_write = 1'b0;
     reciprocal_half = 1'b0;
-    offset = 4'(step - 6'd24);
+    offset = 4'(step - 6'd9);
     column_block = offset[3:2];
     sub_step = offset[1:0];
     pair = 3'd0;
     pair_first = 2'd0;
     pair_second = 2'd0;
 
-    if (step < 6'd8) begin
+    row_step = 4'(step - 6'd1);
+    if (step == 6'd0) begin
+      read_valid = 1'b1;
+      address = 8'd188 + {3'd0, target_code, target_sweep[1]};
+      reciprocal_write = 1'b1;
+      reciprocal_half = target_sweep[0];
+    end else if (step < 6'd9) begin
       // R1 row, two entries a word
       read_valid = 1'b1;
-      address = 8'd60 + {1'b0, block, step[2:1], 3'd0} + {5'd0, row, step[0]};
+      address = 8'd60 + {1'b0, block, row_step[2:1], 3'd0} + {5'd0, row, row_step[0]};
       half_valid = 2'b11;
-      half_code[0] = {step[2:1], step[0], 1'b0};
-      half_code[1] = {step[2:1], step[0], 1'b1};
+      half_code[0] = {row_step[2:1], row_step[0], 1'b0};
+      half_code[1] = {row_step[2:1], row_step[0], 1'b1};
       segment = SEGMENT_R1;
-    end else if (step < 6'd24) begin
-      // R1 column, one entry a word
-      offset = 4'(step - 6'd8);
-      read_valid = 1'b1;
-      address = 8'd60 + {1'b0, offset[3:2], block, 3'd0} + {5'd0, offset[1:0], row[1]};
-      half_valid[row[0]] = 1'b1;
-      half_code[row[0]] = offset;
-      segment = SEGMENT_COLUMN;
-    end else if (step < 6'd40) begin
+    end else if (step < 6'd25) begin
       segment = SEGMENT_R0;
       if (column_block > block) begin
         // tile right of the diagonal, entries R0[k][j]
@@ -171,10 +172,13 @@ module jd_lane_cache (
         end
       end
     end else begin
+      // R1 column, one entry a word, in the order of the entries' positions
+      offset = 4'(step - 6'd25) + {target_code[3:1], 1'b0} + 4'd2;
       read_valid = 1'b1;
-      address = 8'd188 + {3'd0, target_code, target_sweep[1]};
-      reciprocal_write = 1'b1;
-      reciprocal_half = target_sweep[0];
+      address = 8'd60 + {1'b0, offset[3:2], block, 3'd0} + {5'd0, offset[1:0], row[1]};
+      half_valid[row[0]] = 1'b1;
+      half_code[row[0]] = offset;
+      segment = SEGMENT_COLUMN;
     end
   end
 
@@ -237,14 +241,17 @@ module jd_lane_cache (
     end
   end
 
-  assign fill_done = !fill_active
-                  && tag_write[1] == 2'b00 && tag_write[2] == 2'b00 && tag_write[3] == 2'b00
-                  && !tag_reciprocal[1] && !tag_reciprocal[2] && !tag_reciprocal[3];
+  // A row reads its first entry in the cycle after it starts, and a step's
+  // entry is written at the end of the third cycle after its read request.
+  // The first row of a code (R1 then R0) may start once step 13 is issued,
+  // the second (column first) once step 36 is, since the column entries come
+  // in position order, two steps a position.
+  assign first_row_ready = !fill_active || step >= 6'd13;
+  assign second_row_ready = !fill_active || step >= 6'd36;
 
-  // buffers
-  logic [23:0] next_entry [2][24];
-  logic [21:0] next_reciprocal;
-  logic [21:0] active_reciprocal;
+  // entries
+  logic [23:0] entry [2][24];
+  logic [21:0] reciprocal;
 
   for (genvar q = 0; q < 2; q++) begin : g_mac
     logic [23:0] fill_value;
@@ -266,31 +273,16 @@ module jd_lane_cache (
         value <= fill_value;
       end
 
-      assign next_entry[q][position] = value;
+      assign entry[q][position] = value;
     end
 
-    logic active_clk;
-    logic [23:0] active_value [24];
     logic [23:0] readable [32];
     logic [23:0] selected;
-
-    jd_clock_gate u_active_gate (
-      .clk         (clk),
-      .enable      (switch_buffer),
-      .test_enable (scan_en),
-      .gated_clk   (active_clk)
-    );
-
-    always_ff @(posedge active_clk) begin
-      for (int position = 0; position < 24; position++) begin
-        active_value[position] <= next_entry[q][position];
-      end
-    end
 
     // operand read, padded to 32 entries
     for (genvar position = 0; position < 32; position++) begin : g_readable
       if (position < 24) begin : g_used
-        assign readable[position] = active_value[position];
+        assign readable[position] = entry[q][position];
       end else begin : g_unused
         assign readable[position] = 24'd0;
       end
@@ -305,37 +297,25 @@ module jd_lane_cache (
     end
   end
 
-  logic next_reciprocal_clk;
-  logic active_reciprocal_clk;
+  logic reciprocal_clk;
 
-  jd_clock_gate u_next_reciprocal_gate (
+  jd_clock_gate u_reciprocal_gate (
     .clk         (clk),
     .enable      (tag_reciprocal[3]),
     .test_enable (scan_en),
-    .gated_clk   (next_reciprocal_clk)
+    .gated_clk   (reciprocal_clk)
   );
 
-  always_ff @(posedge next_reciprocal_clk) begin
-    next_reciprocal <= tag_reciprocal_half[3] ? fill_data[45:24] : fill_data[21:0];
+  always_ff @(posedge reciprocal_clk) begin
+    reciprocal <= tag_reciprocal_half[3] ? fill_data[45:24] : fill_data[21:0];
   end
 
-  jd_clock_gate u_active_reciprocal_gate (
-    .clk         (clk),
-    .enable      (switch_buffer),
-    .test_enable (scan_en),
-    .gated_clk   (active_reciprocal_clk)
-  );
+  assign reciprocal_m = reciprocal[15:0];
+  assign reciprocal_shift = reciprocal[21:16];
 
-  always_ff @(posedge active_reciprocal_clk) begin
-    active_reciprocal <= next_reciprocal;
-  end
-
-  assign reciprocal_m = active_reciprocal[15:0];
-  assign reciprocal_shift = active_reciprocal[21:16];
-
-  cache_switch_after_fill : assert property (
+  cache_fill_not_restarted : assert property (
     @(posedge clk) disable iff (!core_rst_n)
-    switch_buffer |-> fill_done
+    fill_start |-> !fill_active
   );
 
 endmodule

@@ -3,7 +3,8 @@
 // waiting area, then runs four sweeps code by code and symbol by symbol. Each
 // row issues two products a cycle for 24 cycles (16 at symbols 0 and 21) and
 // starts only when the previous row's window load has been issued, the cache
-// holds its code, y is at hand in sweep 0 and a queue credit in sweep 3.
+// holds the parts of its code that it reads, y is at hand in sweep 0 and a
+// queue credit in sweep 3.
 
 module jd_lane_sequencer (
   input  logic            clk,
@@ -35,17 +36,20 @@ module jd_lane_sequencer (
   output logic            fill_start,
   output logic [3:0]      fill_code,
   output logic [1:0]      fill_sweep,
-  input  logic            fill_done,
-  output logic            switch_buffer,
+  input  logic            first_row_ready,
+  input  logic            second_row_ready,
   input  logic [15:0]     reciprocal_m,
   input  logic [5:0]      reciprocal_shift,
 
   output logic            load_start,
   output logic [4:0]      load_symbol,
   output logic [3:0]      load_code,
+  output logic [1:0]      load_slot,
+  output logic [2:0]      load_order,
   output logic            load_fresh,
   output logic            load_double,
   input  logic            load_busy,
+  input  logic            load_settled,
 
   output logic [1:0]      y_slot,
   input  logic [23:0]     y_value,
@@ -76,9 +80,12 @@ module jd_lane_sequencer (
   output logic [31:0]     field_cycles
 );
 
+  localparam logic [1:0] SEGMENT_R0 = 2'd0;
+  localparam logic [1:0] SEGMENT_R1 = 2'd1;
+  localparam logic [1:0] SEGMENT_COLUMN = 2'd2;
+
   logic       issuing;
   logic       in_row;
-  logic       need_switch;
   logic [1:0] sweep;
   logic [3:0] code;
   logic [4:0] symbol;
@@ -101,15 +108,25 @@ module jd_lane_sequencer (
                     && area_field == current_next_field;
 
   // row start
-  logic       switch_go;
+  // The first row of a code also waits for the window load of the row
+  // before it to land, because it reads that load's symbol in its first half.
+  logic       parts_ready;
   logic       row_go;
   logic       issue;
   logic [4:0] index;
   logic       short_row;
   logic       row_end;
 
-  assign switch_go = busy && issuing && !in_row && need_switch && fill_done;
-  assign row_go = busy && issuing && !in_row && !need_switch && !load_busy
+  always_comb begin
+    parts_ready = 1'b1;
+    if (symbol == 5'd0) begin
+      parts_ready = first_row_ready && load_settled;
+    end else if (symbol == 5'd1) begin
+      parts_ready = second_row_ready;
+    end
+  end
+
+  assign row_go = busy && issuing && !in_row && !load_busy && parts_ready
                && (sweep != 2'd3 || credit_available)
                && (sweep != 2'd0 || stream_ready);
   assign issue = in_row || row_go;
@@ -117,25 +134,43 @@ module jd_lane_sequencer (
   assign short_row = symbol == 5'd0 || symbol == 5'd21;
   assign row_end = index == (short_row ? 5'd15 : 5'd23);
 
-  assign switch_buffer = switch_go;
   assign stream_take = row_go && sweep == 2'd0;
   assign credit_take = row_go && sweep == 2'd3;
   assign area_release = row_go && sweep == 2'd1 && code == 4'd0 && symbol == 5'd0;
 
-  // cache fill of the next code
-  assign fill_start = field_start || (switch_go && has_next);
+  // cache fill of the next code, from the start of the last row
+  assign fill_start = field_start || (row_go && symbol == 5'd21 && has_next);
   assign fill_code = field_start ? 4'd0 : code_next;
   assign fill_sweep = field_start ? 2'd0 : sweep_next;
 
+  // window slots
+  // Symbol n of a code takes slot (n + code + sweep) mod 3. A code spans 22
+  // symbols, 1 mod 3, so symbols 0 and 1 of the next code follow on from 21.
+  logic [1:0] slot;
+  logic [1:0] slot_next;
+  logic [1:0] slot_previous;
+  logic [5:0] slot_sum;
+
+  assign slot_sum = 6'(symbol) + 6'(code) + 6'(sweep);
+  assign slot = 2'(slot_sum % 6'd3);
+  assign slot_next = slot == 2'd2 ? 2'd0 : slot + 2'd1;
+  assign slot_previous = slot == 2'd0 ? 2'd2 : slot - 2'd1;
+
   // window load two rows ahead
+  // The load goes to the slot of symbol n-1 and reads the codes in the order
+  // of this row's column products, which read that slot first.
   always_comb begin
     load_start = field_start;
     load_symbol = 5'd0;
     load_code = 4'd0;
+    load_slot = 2'd0;
+    load_order = 3'd0;
     load_fresh = 1'b1;
     load_double = 1'b1;
     if (!field_start) begin
       load_double = 1'b0;
+      load_slot = slot_previous;
+      load_order = code[3:1] + 3'd1;
       if (symbol < 5'd20) begin
         load_start = row_go;
         load_symbol = symbol + 5'd2;
@@ -156,7 +191,6 @@ module jd_lane_sequencer (
       busy <= 1'b0;
       issuing <= 1'b0;
       in_row <= 1'b0;
-      need_switch <= 1'b0;
       sweep <= 2'd0;
       code <= 4'd0;
       symbol <= 5'd0;
@@ -165,7 +199,6 @@ module jd_lane_sequencer (
       busy <= 1'b1;
       issuing <= 1'b1;
       in_row <= 1'b0;
-      need_switch <= 1'b1;
       sweep <= 2'd0;
       code <= 4'd0;
       symbol <= 5'd0;
@@ -174,16 +207,12 @@ module jd_lane_sequencer (
       if (wb_field_end) begin
         busy <= 1'b0;
       end
-      if (switch_go) begin
-        need_switch <= 1'b0;
-      end
       if (issue && row_end) begin
         in_row <= 1'b0;
         if (symbol == 5'd21) begin
           symbol <= 5'd0;
           code <= code_next;
           sweep <= sweep_next;
-          need_switch <= has_next;
           issuing <= has_next;
         end else begin
           symbol <= symbol + 5'd1;
@@ -215,11 +244,9 @@ module jd_lane_sequencer (
   assign done_field = field;
 
   // row context
-  logic [1:0] slot_symbol;
   logic       row_clk;
 
-  assign slot_symbol = symbol[1:0] + {code[0], 1'b0};
-  assign y_slot = slot_symbol;
+  assign y_slot = slot;
 
   jd_clock_gate u_row_gate (
     .clk         (clk),
@@ -239,13 +266,22 @@ module jd_lane_sequencer (
   end
 
   // product selection
-  // Cycles 0-7 of a row take R0 x d[n], 8-15 R1 x d[n+1] and 16-23
-  // conj(R1) x d[n-1], and row 21 skips the middle part. Each MAC takes the
-  // codes of its own parity.
+  // Cycles 0-7 of a row take conj(R1) x d[n-1], 8-15 R0 x d[n] and 16-23
+  // R1 x d[n+1]. Row 21 has no R1 part, and row 0 takes R1 x d[1] first and
+  // then R0 x d[0]. Each MAC takes the codes of its own parity.
   logic [1:0] segment;
   logic [2:0] step;
 
-  assign segment = (symbol == 5'd21 && index >= 5'd8) ? 2'd2 : index[4:3];
+  always_comb begin
+    if (symbol == 5'd0) begin
+      segment = index[3] ? SEGMENT_R0 : SEGMENT_R1;
+    end else if (index[4]) begin
+      segment = SEGMENT_R1;
+    end else begin
+      segment = index[3] ? SEGMENT_R0 : SEGMENT_COLUMN;
+    end
+  end
+
   assign step = index[2:0];
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -263,15 +299,15 @@ module jd_lane_sequencer (
   always_ff @(posedge clk) begin
     select_position <= {segment, step};
     for (int q = 0; q < 2; q++) begin
-      select_null[q] <= segment == 2'd0 && code[0] == 1'(q) && step == code[3:1];
-      select_conjugate[q] <= segment == 2'd2 || (segment == 2'd0 && {step, 1'(q)} < code);
+      select_null[q] <= segment == SEGMENT_R0 && code[0] == 1'(q) && step == code[3:1];
+      select_conjugate[q] <= segment == SEGMENT_COLUMN || (segment == SEGMENT_R0 && {step, 1'(q)} < code);
       case (segment)
-        2'd0:    select_slot[q] <= slot_symbol;
-        2'd1:    select_slot[q] <= slot_symbol + 2'd1;
-        default: select_slot[q] <= slot_symbol - 2'd1;
+        SEGMENT_R0: select_slot[q] <= slot;
+        SEGMENT_R1: select_slot[q] <= slot_next;
+        default:    select_slot[q] <= slot_previous;
       endcase
-      select_index[q] <= segment == 2'd2 ? step + code[3:1] + 3'd1 : step;
-      select_bypass[q] <= segment == 2'd2 && code[0] == 1'(q) && step == 3'd7;
+      select_index[q] <= segment == SEGMENT_COLUMN ? step + code[3:1] + 3'd1 : step;
+      select_bypass[q] <= segment == SEGMENT_COLUMN && code[0] == 1'(q) && step == 3'd7;
     end
   end
 

@@ -3,6 +3,8 @@
 // (whose cycle is fixed by the MAC pipeline), the window loads (16 reads per
 // row), the sweep 0 read-back of the waiting area and the matched-filter
 // writes. A tag pipeline follows every read to its data, three cycles later.
+// A window load reads the codes in the order in which the current row reads
+// the slot that the load overwrites.
 
 module jd_lane_store_ctrl (
   input  logic        clk,
@@ -15,9 +17,12 @@ module jd_lane_store_ctrl (
   input  logic        load_start,
   input  logic [4:0]  load_symbol,
   input  logic [3:0]  load_code,
+  input  logic [1:0]  load_slot,
+  input  logic [2:0]  load_order,
   input  logic        load_fresh,
   input  logic        load_double,
   output logic        load_busy,
+  output logic        load_settled,
 
   input  logic        area_write_request,
   input  logic [8:0]  area_write_address,
@@ -44,6 +49,8 @@ module jd_lane_store_ctrl (
   logic [4:0] load_count;
   logic [4:0] load_base;
   logic [3:0] load_target;
+  logic [1:0] load_target_slot;
+  logic [2:0] load_target_order;
   logic       load_target_fresh;
   logic       load_target_double;
 
@@ -51,6 +58,9 @@ module jd_lane_store_ctrl (
   logic [4:0] issue_count;
   logic [4:0] issue_symbol;
   logic [3:0] issue_target;
+  logic [1:0] issue_base_slot;
+  logic [1:0] issue_slot;
+  logic [3:0] issue_code;
   logic       issue_fresh;
   logic       issue_last;
   logic       load_grant;
@@ -60,6 +70,16 @@ module jd_lane_store_ctrl (
   assign issue_symbol = (load_active ? load_base : load_symbol) + {4'd0, issue_count[4]};
   assign issue_target = load_active ? load_target : load_code;
   assign issue_fresh = load_active ? load_target_fresh : load_fresh;
+  assign issue_base_slot = load_active ? load_target_slot : load_slot;
+  assign issue_code = issue_count[3:0] + {(load_active ? load_target_order : load_order), 1'b0};
+
+  // the second symbol of a double load takes the next slot
+  always_comb begin
+    issue_slot = issue_base_slot;
+    if (issue_count[4]) begin
+      issue_slot = issue_base_slot == 2'd2 ? 2'd0 : issue_base_slot + 2'd1;
+    end
+  end
   assign issue_last = issue_count == ((load_active ? load_target_double : load_double) ? 5'd31 : 5'd15);
 
   // port priority
@@ -73,12 +93,16 @@ module jd_lane_store_ctrl (
       load_count <= 5'd0;
       load_base <= 5'd0;
       load_target <= 4'd0;
+      load_target_slot <= 2'd0;
+      load_target_order <= 3'd0;
       load_target_fresh <= 1'b0;
       load_target_double <= 1'b0;
     end else begin
       if (load_start) begin
         load_base <= load_symbol;
         load_target <= load_code;
+        load_target_slot <= load_slot;
+        load_target_order <= load_order;
         load_target_fresh <= load_fresh;
         load_target_double <= load_double;
       end
@@ -107,7 +131,7 @@ module jd_lane_store_ctrl (
     if (wb_write) begin
       store_address = wb_address;
     end else if (load_grant) begin
-      store_address = {issue_symbol, issue_count[3:0]};
+      store_address = {issue_symbol, issue_code};
     end else if (area_read_grant) begin
       store_address = area_read_address;
     end else begin
@@ -151,10 +175,10 @@ module jd_lane_store_ctrl (
   end
 
   always_ff @(posedge clk) begin
-    tag_slot[1] <= issue_symbol[1:0] + {issue_target[0], 1'b0};
-    tag_code[1] <= issue_count[3:0];
-    tag_zero[1] <= issue_fresh && issue_count[3:0] >= issue_target;
-    tag_y[1] <= issue_count[3:0] == issue_target;
+    tag_slot[1] <= issue_slot;
+    tag_code[1] <= issue_code;
+    tag_zero[1] <= issue_fresh && issue_code >= issue_target;
+    tag_y[1] <= issue_code == issue_target;
     tag_word[1] <= area_read_word;
     for (int stage = 2; stage <= 3; stage++) begin
       tag_slot[stage] <= tag_slot[stage-1];
@@ -171,6 +195,9 @@ module jd_lane_store_ctrl (
   assign load_return_zero = tag_zero[3];
   assign load_return_y = tag_y[3];
   assign area_return = tag_area[3];
+
+  // Every load read has reached the window by the next cycle's read.
+  assign load_settled = !load_active && !tag_load[1] && !tag_load[2];
   assign area_return_word = tag_word[3];
 
   // one user per store cycle, and the write-back never waits
