@@ -115,22 +115,18 @@ foreach inst [$block getInsts] {
 }
 
 # Core size
-set utilization $floorplan(utilization)
-set core_area [expr {$cell_area / $utilization + $macro_area}]
-set core_w [snap [expr {sqrt($core_area * $floorplan(aspect))}] [expr {2 * $floorplan(site_width)}]]
-set core_h [snap [expr {$core_area / $core_w}] $row]
+# The outline was fixed at RTL freeze from the release 1.0 netlist at 60% starting utilization, so the
+# core keeps its rows and sites whatever the netlist's area now is.
+set core_w [expr {$floorplan(core_sites) * $floorplan(site_width)}]
+set core_h [expr {$floorplan(core_rows) * $row}]
 
 # Bands from north to south
-# Each lane's band is as high as its own cells need, at the starting utilization, beside its three
-# macros in one half of the core less the spine. The south band has a set height, and the north band
-# takes the rest. The logic outside the lanes fills the north band, the spine and the south band.
+# The lane bands keep their frozen height, the south band is 100 um in whole rows, and the north band
+# takes the rest. The
+# logic outside the lanes fills the north band, the spine and the south band.
 set half_w [expr {($core_w - $floorplan(spine)) / 2}]
 set lane_macro_area [expr {2 * ($bank_w + 2 * $halo) * ($bank_h + 2 * $halo) + ($store_w + 2 * $halo) * ($store_h + 2 * $halo)}]
-set lane_h 0.0
-foreach lane $lanes {
-    set lane_h [expr {max($lane_h, ($lane_area($lane) / $utilization + $lane_macro_area) / $half_w)}]
-}
-set lane_h [expr {ceil($lane_h / $row) * $row}]
+set lane_h [expr {$floorplan(lane_rows) * $row}]
 set south_h [expr {ceil($floorplan(south_band) / $row) * $row}]
 set north_h [expr {$core_h - $south_h - $lane_h}]
 set north_channel [expr {$north_h - $response_h - $halo}]
@@ -257,7 +253,7 @@ foreach side {west east} {
         set master [[ord::get_db] findMaster $twin([[$inst getMaster] getName])]
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
-    set width [expr {$area / $utilization / $south_h}]
+    set width [expr {$area / $floorplan(utilization) / $south_h}]
     set x0 [expr {$side eq "west" ? $left : $right - $width}]
     set region [odb::dbRegion_create $block "passthrough_$side"]
     odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($bottom * $dbu)}] [expr {round(($x0 + $width) * $dbu)}] [expr {round($lane_bottom * $dbu)}]
@@ -281,28 +277,8 @@ foreach edge $store_edges {
 }
 
 # Pins
-# The front-end link enters through the spine between the response macros. The output link, the
-# register port, the clocks, resets and test pins are on the south edge. Scan ports are placed again
-# once the chains are stitched.
-set pin_spine "[expr {$spine_w + 10}]-[expr {$spine_e - 10}]"
-set_io_pin_constraint -region top:$pin_spine -pin_names [get_ports {fe_data[*] fe_sop fe_valid fe_ready}]
-set_io_pin_constraint -region bottom:[expr {$middle - 300}]-[expr {$middle - 20}] -pin_names [get_ports {dm_data[*] dm_valid dm_ready}]
-set_io_pin_constraint -region bottom:[expr {$middle + 20}]-[expr {$middle + 400}] -pin_names [get_ports {reg_* clk_reg rst_reg_n}]
-set_io_pin_constraint -region bottom:[expr {$middle - 20}]-[expr {$middle + 20}] -pin_names [get_ports {clk rst_n scan_en test_mode}]
-set_io_pin_constraint -region bottom:* -pin_names [get_ports {scan_in[*] scan_out[*]}]
-
-# The pass-through crosses the south band, which is free of macros from edge to edge. Each bit has
-# its pin at the same height on both edges, one track above the last, so that the bus runs straight
-# and its two stages sit in the band's corners.
-set pitch $tracks(y_pitch)
-set west [lsort -dictionary [lmap port [get_ports dl_west_*] { get_full_name $port }]]
-set y [expr {round(($bottom + $south_h / 2) / $pitch - [llength $west] / 2) * $pitch}]
-foreach name $west {
-    place_pin -pin_name $name -layer $pins(horizontal) -location [list 0 $y] -force_to_die_boundary
-    place_pin -pin_name [string map {west east} $name] -layer $pins(horizontal) -location [list $die_w $y] -force_to_die_boundary
-    set y [expr {$y + $pitch}]
-}
-place_pins -hor_layers $pins(horizontal) -ver_layers $pins(vertical) -corner_avoidance $pins(corner_avoidance)
+# Every signal pin stays where release 1.0 placed it, as generated from that layout.
+source [file join [file dirname [info script]] frozen_pins.tcl]
 
 routing_setup
 

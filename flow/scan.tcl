@@ -192,45 +192,8 @@ proc scan_stitch_chains {} {
             }
         }
         $port connect $previous
-        lassign [center [lindex $order 0]] head_x
-        lassign [center [lindex $order end]] tail_x
-        lappend ends [list $index $head_x $tail_x]
         puts "scan: chain $index of [llength $order] flops"
         incr index
-    }
-    return $ends
-}
-
-# Scan ports at the south edge below the ends of their chains
-proc place_scan_ports {ends} {
-    global pins
-    set block [ord::get_db_block]
-    set taken {}
-    foreach port [$block getBTerms] {
-        if {[string match scan_* [$port getName]]} continue
-        foreach pin [$port getBPins] {
-            set box [$pin getBBox]
-            if {[$box yMin] == 0} { lappend taken [expr {([$box xMin] + [$box xMax]) / 2}] }
-        }
-    }
-    set step [expr {round(4 * 0.48 * [$block getDefUnits])}]
-    set die [$block getDieArea]
-    foreach end $ends {
-        lassign $end index head tail
-        foreach name [list "scan_in\[$index\]" "scan_out\[$index\]"] x [list $head $tail] {
-            set x [expr {max([$die xMin] + 50 * $step, min([$die xMax] - 50 * $step, $x))}]
-            set x [expr {$x - $x % $step}]
-            set offset 0
-            while 1 {
-                set free 1
-                foreach other $taken { if {abs($other - ($x + $offset)) < $step} { set free 0; break } }
-                if {$free} { break }
-                set offset [expr {$offset > 0 ? -$offset : $step - $offset}]
-            }
-            set x [expr {$x + $offset}]
-            lappend taken $x
-            place_pin -pin_name $name -layer $pins(vertical) -location [list [microns $x] 0] -force_to_die_boundary
-        }
     }
 }
 
@@ -265,8 +228,9 @@ switch $::env(SCAN_STEP) {
     }
     stitch {
         load_stage 3_1_global
-        set ends [scan_stitch_chains]
-        place_scan_ports $ends
+        # The scan ports keep their frozen places at the south edge, where each chain's stitching
+        # starts and ends.
+        scan_stitch_chains
         build_enable_tree
         save_stage 3_2_stitch
     }

@@ -52,6 +52,13 @@ set floorplan(south_band) 100.0
 set floorplan(row_height) 3.78
 set floorplan(site_width) 0.48
 
+# Frozen outline
+# Fixed at RTL freeze from the release 1.0 netlist: core 2,645.76 x 1,651.86 um, lane bands of
+# 1,175.58 um. The die is the core with the margins above.
+set floorplan(core_sites) 5512
+set floorplan(core_rows) 437
+set floorplan(lane_rows) 311
+
 # Bank 1's wrapper and the wires that leave it sit between a lane's two banks.
 set floorplan(bank_channel) 80.0
 
