@@ -41,7 +41,7 @@ define stamp
 	else mv $(RESULTS)/$(1).stamp.new $(RESULTS)/$(1).stamp; fi
 endef
 
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(SDC_FILE)
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/synth_common.tcl $(SDC_FILE)
 $(RESULTS)/synth.stamp: FORCE
 	$(call stamp,synth,$(SYNTH_INPUTS),LANES=$(LANES) $(notdir $(RTL_FILES)))
 $(RESULTS)/synth.v: $(RESULTS)/synth.stamp | $(LOGS)
@@ -179,6 +179,55 @@ clock-skew: $(RESULTS)/6_final.odb | $(LOGS)
 	$(call LAYOUT,clock_arrivals,flow/clock_arrivals.tcl)
 	$(PYTHON) flow/clock_skew.py $(RESULTS)/clock_arrivals.tsv > $(RESULTS)/clock_skew.txt
 	@cat $(RESULTS)/clock_skew.txt
+
+# Lane area by module
+# The release netlist names only the registers by their module, so a second synthesis keeps jd_lane
+# and its modules apart and names every cell by its module. No logic is optimised across the kept
+# borders, so a lane's area differs a little from the release netlist's. Flops count as their scan
+# twins.
+LANE_AREA := build/lane_area
+LANE_AREA_CASES := tests/cases/lane_area
+MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+LANE_AREA_CHECK = $(PYTHON) flow/lane_area.py --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	--settings flow/settings.tcl $(foreach lef,$(MACRO_LEFS),--macro-lef $(lef))
+OUTLINE_CHECK = $(PYTHON) flow/outline.py --settings flow/settings.tcl --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach lef,$(MACRO_LEFS),--lef $(lef))
+
+.PHONY: lane-area lane-area-bad outline-lanes2 outline-lanes4
+lane-area:
+	rm -f $(LANE_AREA)/lane_synth.v && mkdir -p $(LANE_AREA)/logs
+	RESULTS=$(LANE_AREA) $(LANE_SYNTHESIZE) > $(LANE_AREA)/logs/synth.log 2>&1 || { tail -20 $(LANE_AREA)/logs/synth.log; exit 1; }
+	@grep FLOW-040 $(LANE_AREA)/logs/synth.log
+	$(LANE_AREA_CHECK) $(LANE_AREA)/lane_synth.v > $(LANE_AREA)/lane_area.txt
+	@cat $(LANE_AREA)/lane_area.txt
+
+# The outline that the floorplan would derive, from the release synthesis at two or four lanes in a
+# folder of its own
+outline-lanes2 outline-lanes4: outline-lanes%:
+	$(MAKE) --no-print-directory synth LANES=$* RESULTS=build/$(DESIGN)_lanes$*
+	$(OUTLINE_CHECK) build/$(DESIGN)_lanes$*/synth.v > build/$(DESIGN)_lanes$*/outline.txt
+	@cat build/$(DESIGN)_lanes$*/outline.txt
+
+# Both scripts must refuse a netlist line they cannot read, a cell that the library lacks and a
+# missing netlist, and take a small good netlist.
+lane-area-bad:
+	@rm -rf $(LANE_AREA)/bad && mkdir -p $(LANE_AREA)/bad
+	@$(LANE_AREA_CHECK) $(LANE_AREA_CASES)/good.v > $(LANE_AREA)/bad/good.txt
+	@$(OUTLINE_CHECK) $(LANE_AREA_CASES)/good.v > $(LANE_AREA)/bad/outline_good.txt
+	@for case in unparsed unknown_cell absent; do \
+		if $(LANE_AREA_CHECK) $(LANE_AREA_CASES)/$$case.v > $(LANE_AREA)/bad/$$case.txt 2>&1; then \
+			cat $(LANE_AREA)/bad/$$case.txt; echo "lane area passed on $$case.v"; exit 1; fi; \
+		cat $(LANE_AREA)/bad/$$case.txt; \
+	done
+	@for case in unparsed absent; do \
+		if $(OUTLINE_CHECK) $(LANE_AREA_CASES)/$$case.v > $(LANE_AREA)/bad/outline_$$case.txt 2>&1; then \
+			cat $(LANE_AREA)/bad/outline_$$case.txt; echo "outline passed on $$case.v"; exit 1; fi; \
+		cat $(LANE_AREA)/bad/outline_$$case.txt; \
+	done
+	@for report in unparsed outline_unparsed; do grep -q 'unparsed.v:15: cannot read' $(LANE_AREA)/bad/$$report.txt || exit 1; done
+	@grep -q 'does not hold' $(LANE_AREA)/bad/unknown_cell.txt
+	@for report in absent outline_absent; do grep -q 'no such netlist' $(LANE_AREA)/bad/$$report.txt || exit 1; done
+	@echo "unreadable line, unknown cell and missing netlist refused"
 
 # Worst paths by group
 # The worst setup and hold path of each group of paths in every mode and at every corner, from the final
@@ -325,7 +374,7 @@ FINAL := $(RESULTS)/6_final
 MODES := func shift
 
 CI_STEPS := lint model-check signoff-ci lanes-test ci-flow check-flow-bad ci-equiv ci-early check-floorplan \
-	check-floorplan-bad scan-sim reset-x antenna-strict-bad current-density-bad revb-equiv ci-early-revb
+	check-floorplan-bad scan-sim reset-x antenna-strict-bad current-density-bad lane-area-bad revb-equiv ci-early-revb
 
 ci:
 	@passed=0; failed=0; failures=; \

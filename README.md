@@ -106,7 +106,7 @@ command, which is the project's sign-off and is not part of the repository.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: lint, model checks, sign-off's RTL, bench, coverage and mutant checks, the LANES = 3 and 4 test, the full flow through detailed routing with its checks, equivalence of the routed netlist, early sign-off, floorplan, scan and reset checks, the strict antenna check on a layout without its diode, the current-density check on bad inputs, rev B's ECO and equivalence |
+| `make ci` | the test command: lint, model checks, sign-off's RTL, bench, coverage and mutant checks, the LANES = 3 and 4 test, the full flow through detailed routing with its checks, equivalence of the routed netlist, early sign-off, floorplan, scan and reset checks, the strict antenna check on a layout without its diode, the current-density check on bad inputs, the lane area and outline scripts on bad netlists, rev B's ECO and equivalence |
 | `make flow finish gds` | the base revision from RTL to GDS under `build/jd_solver/` |
 | `make revb` | rev B: patched RTL, synthesis, ECO on the routed database, GDS |
 | `make handoff`, `make handoff-revb` | hand-off views of the base revision and of rev B, each in its level's `handoff/` folder: GDS, LEF, Liberty per corner, SPEF, SDC and netlist |
@@ -117,6 +117,8 @@ command, which is the project's sign-off and is not part of the repository.
 | `make antenna-strict` | the stricter antenna deck on the final GDS of both levels (about 25 minutes) |
 | `make clock-skew`, `make worst-paths`, `make utilization` | clock insertion and skew, the worst path of each group, utilization as specified |
 | `make current-density` | the supply grid's segment currents from each level's last sign-off run, against the kit's DC limits |
+| `make lane-area` | cells, flops and area of each module of lane 0, every flop counted as its scan twin, from a synthesis that keeps the lane modules apart (`build/lane_area/lane_area.txt`) |
+| `make outline-lanes4`, `make outline-lanes2` | the release synthesis at four or two lanes in a folder of its own, and the outline, lane areas and lane band that the floorplan derives from it (`build/jd_solver_lanes4/outline.txt`) |
 
 `build/` is a link to a cache folder on the machine where the work is done; a
 fresh checkout makes it as a plain folder.
