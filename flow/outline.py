@@ -134,34 +134,33 @@ def main():
         print(f"outline: {error}", file=sys.stderr)
         return 1
 
-    f = figures
     utilization = settings["floorplan.utilization"]
-    lanes = sorted(f["lane_area"])
-    print(f"Outline of {arguments.netlist}, {len(lanes)} lanes, {f['cells']} cells\n")
+    lanes = sorted(figures["lane_area"])
+    print(f"Outline of {arguments.netlist}, {len(lanes)} lanes, {figures['cells']} cells\n")
     print(f"{'part':12} {'cell area um2':>14} {'macros with halos um2':>22}")
     for lane in lanes:
-        print(f"{'lane ' + str(lane):12} {f['lane_area'][lane]:14,.0f} {f['lane_macro_area'].get(lane, 0.0):22,.0f}")
-    rest_macros = f["macro_area"] - sum(f["lane_macro_area"].values())
-    print(f"{'rest':12} {f['rest_area']:14,.0f} {rest_macros:22,.0f}")
-    print(f"{'block':12} {f['cell_area']:14,.0f} {f['macro_area']:22,.0f}")
-    print("\nMacros: " + ", ".join(f"{count} {master}" for master, count in sorted(f["macro_count"].items())))
+        print(f"{'lane ' + str(lane):12} {figures['lane_area'][lane]:14,.0f} {figures['lane_macro_area'].get(lane, 0.0):22,.0f}")
+    rest_macros = figures["macro_area"] - sum(figures["lane_macro_area"].values())
+    print(f"{'rest':12} {figures['rest_area']:14,.0f} {rest_macros:22,.0f}")
+    print(f"{'block':12} {figures['cell_area']:14,.0f} {figures['macro_area']:22,.0f}")
+    print("\nMacros: " + ", ".join(f"{count} {master}" for master, count in sorted(figures["macro_count"].items())))
 
-    print(f"\n    A_core = {f['cell_area']:,.0f} / {utilization:.2f} + {f['macro_area']:,.0f} = {f['core_area']:,.0f} um2")
-    print(f"    W_core = {f['core_w_exact']:,.2f} um, rounded to {f['core_w']:,.2f} um")
-    print(f"    H_core = {f['core_h_exact']:,.2f} um, rounded to {f['core_h']:,.2f} um ({f['rows']} rows)")
-    die_area = f["die_w"] * f["die_h"] / 1e6
-    print(f"    die    = {f['die_w']:,.2f} x {f['die_h']:,.2f} um = {die_area:.3f} mm2, {f['die_w'] / f['die_h']:.3f}:1")
-    print(f"    U      = {f['cell_area']:,.0f} / ({f['core_w'] * f['core_h']:,.0f} - {f['macro_area']:,.0f})"
-          f" = {100 * f['start']:.1f}%")
+    print(f"\n    A_core = {figures['cell_area']:,.0f} / {utilization:.2f} + {figures['macro_area']:,.0f} = {figures['core_area']:,.0f} um2")
+    print(f"    W_core = {figures['core_w_exact']:,.2f} um, rounded to {figures['core_w']:,.2f} um")
+    print(f"    H_core = {figures['core_h_exact']:,.2f} um, rounded to {figures['core_h']:,.2f} um ({figures['rows']} rows)")
+    die_area = figures["die_w"] * figures["die_h"] / 1e6
+    print(f"    die    = {figures['die_w']:,.2f} x {figures['die_h']:,.2f} um = {die_area:.3f} mm2, {figures['die_w'] / figures['die_h']:.3f}:1")
+    print(f"    U      = {figures['cell_area']:,.0f} / ({figures['core_w'] * figures['core_h']:,.0f} - {figures['macro_area']:,.0f})"
+          f" = {100 * figures['start']:.1f}%")
 
-    largest = max(lanes, key=lambda lane: f["lane_area"][lane])
+    largest = max(lanes, key=lambda lane: figures["lane_area"][lane])
     print(f"\n    H_lane = (A_lane / U + A_lane_macros_with_halos) / ((W_core - spine) / 2)")
-    print(f"           = ({f['lane_area'][largest]:,.0f} / {utilization:.2f} + {f['lane_macro_area'].get(largest, 0.0):,.0f})"
-          f" / {f['half_w']:,.2f} = {f['lane_h_exact']:,.1f} um, {f['lane_h']:,.1f} um in rows")
+    print(f"           = ({figures['lane_area'][largest]:,.0f} / {utilization:.2f} + {figures['lane_macro_area'].get(largest, 0.0):,.0f})"
+          f" / {figures['half_w']:,.2f} = {figures['lane_h_exact']:,.1f} um, {figures['lane_h']:,.1f} um in rows")
     per_half = math.ceil(len(lanes) / 2)
-    north = f["core_h"] - f["south_h"] - per_half * f["lane_h"]
+    north = figures["core_h"] - figures["south_h"] - per_half * figures["lane_h"]
     print(f"    with {per_half} lane band{'s' if per_half > 1 else ''} in each half and the south band of "
-          f"{f['south_h']:.1f} um, the north band has {north:,.1f} um")
+          f"{figures['south_h']:.1f} um, the north band has {north:,.1f} um")
     return 0
 
 
