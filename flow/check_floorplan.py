@@ -157,10 +157,16 @@ def check_start(design, settings, sizes, check):
             macros += (width + 2 * halo) * (height + 2 * halo)
         elif not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
             cells += width * height
+    # The outline was derived at the target from the release 1.0 netlist and then frozen, so a
+    # netlist with less area starts below the target in the same core, never above it.
     target = float(settings["floorplan.utilization"])
     utilization = cells / (core - macros) if core > macros else 1.0
-    check.item("starting_utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-               f"{100 * utilization:.1f}% (target {100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}), "
+    frozen_w = int(settings["floorplan.core_sites"]) * float(settings["floorplan.site_width"])
+    frozen_h = int(settings["floorplan.core_rows"]) * row_height
+    frozen = abs((x1 - x0) - frozen_w) < 0.01 and abs((y1 - y0) - frozen_h) < 0.01
+    check.item("starting_utilization", frozen and utilization <= target + UTILIZATION_TOLERANCE,
+               f"{100 * utilization:.1f}% (at most {100 * target:.0f}% + {100 * UTILIZATION_TOLERANCE:.0f}) in "
+               f"{'the' if frozen else 'not the'} frozen core of {frozen_w:.2f} x {frozen_h:.2f} um; "
                f"cells {cells:.0f} um2, core {core:.0f} um2, macros with halos {macros:.0f} um2")
 
 
