@@ -8,7 +8,11 @@ hazards. Every row below is a fault shown with a failing case. R1 to R8 come
 from the review of the first plan, R9 to R13 from a second review of the
 specification, and R14 to R20 from checking the specification against its own
 figures while the floorplan and budgets were derived. R21 comes from the first
-synthesis of the full RTL. A fix marked open is not yet in the specification.
+synthesis of the full RTL. R22 to R30 come from a review of the lane area
+recovery of release 1.1 (three-symbol window, single coefficient row), which
+read only the requirements and the changed specification. None of them showed
+a wrong result, so the RTL was not changed for them. A fix marked open is not
+yet in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +201,82 @@ synthesis of the full RTL. A fix marked open is not yet in the specification.
        carrier-sectors with eight macros, and the RTL keeps the parameter
        for 2 to 4.
      - The run record *First synthesis and the choice of LANES*.
+   * - R22
+     - Read with the R0 fill compacted to the words that each tile needs, the
+       R0 entry of position 7 of code 0 is written at the end of cycle 20 of
+       row 21, so the stated bound "no earlier than 11 + 2p" did not follow
+       from the text.
+     - minor
+     - The specification states that every R0 tile takes four fill steps,
+       reading two, three or four words. The bound then holds, and every R0
+       entry is written at least two cycles after row 21 reads it.
+     - The workload run, which covers every code, tile and sweep bit for bit
+       against the model.
+   * - R23
+     - The cost of a code change was built from a stretch of row 0 that does
+       not happen, and the text said the cache fill costs nothing, while row 1
+       waits for step 36 until cycle 37 of row 21, one or two cycles.
+     - minor
+     - The cost is counted again: row 0 in cycle 19 or 20, row 1 in cycle 37,
+       about five cycles a change and 33,130 a field.
+     - The workload run's field figure (33,125 cycles).
+   * - R24
+     - "The row after next reads the new symbol" is wrong: row ``n + 1`` reads
+       ``d[n+2]`` in its third part.
+     - minor
+     - Corrected to the next row.
+     - The workload run.
+   * - R25
+     - The cache layout "as in the first part's order" could be read as
+       rotating the R0 entries too. Then the fill writes position 7 of code 1
+       at the end of cycle 13, and row 21 of code 0 reads it in cycle 16 and
+       takes a wrong term.
+     - serious if misread
+     - The specification gives the layout: R0 and R1 row entries in plain
+       order, position ``p`` holding code ``2p + q``, and only the column
+       rotated.
+     - The workload run.
+   * - R26
+     - The store port's priority was not stated. If window loads came first,
+       row 20's write-back would wait through row 21's loads, about 15 cycles
+       against the five allowed.
+     - moderate
+     - The write-back takes the port in its fixed cycle, and the loads, the
+       waiting area's reads and the matched-filter writes take what it leaves.
+     - Assertions ``write_back_in_five_cycles`` and ``store_write_back_served``
+       in every bench run.
+   * - R27
+     - Row 0 of the next code takes its reciprocal into the row context while
+       row 21's write-back is still scaling. With one context register row 21
+       would be scaled by the next code's reciprocal.
+     - moderate
+     - The write-back takes ``m`` and ``sh`` into its own context when the
+       row's first product is accumulated, as the RTL already did.
+     - The workload run, whose 16 codes each have their own reciprocal.
+   * - R28
+     - At the end of a field the slot numbering restarts at slot 0, and a load
+       for the next field could meet the old field's last write-back. In sweep
+       0 the loads for the next code must zero codes from ``k + 1`` up, not
+       from ``k``.
+     - moderate
+     - The specification states that the window is written only by loads,
+       that the last row of a field loads nothing and starts no fill, that the
+       next field starts after the last write-back with a double load, and
+       the zeroing rule for next-code loads.
+     - The workload run (fields back to back on both banks), zero_code.
+   * - R29
+     - "Seven cycles later" did not add up from the stated stages, and the
+       window read and the bypass read were counted from different points.
+     - minor
+     - The specification gives a stage table and counts both reads from the
+       issue cycle: the iterate is ready in cycle 6 of the next row and read in
+       cycle 8.
+     - Assertion ``write_back_in_five_cycles``; the workload run.
+   * - R30
+     - Row 1 starting in cycle 37 reads the last column entry in the cycle
+       after it is written, with no slack, which the text did not say.
+     - minor
+     - Stated, with the rule that row 1 never starts before step 36 is
+       requested.
+     - The workload run. By the count in the specification, row 1 of a code
+       that meets no other stall starts in exactly that cycle.

@@ -239,16 +239,122 @@ a row and 16 at the edges::
     4 x 8,192        = 32,768 cycles for four sweeps
 
 A field takes at most 34,500 cycles including code changes and pipeline fill,
-which leaves 1,732. A code change costs about four cycles (see the store port
-below), some 256 over the 64 codes of a field, and filling the window and the
-coefficient cache at the start of a field about 50, which gives about 33,070
-cycles a field. The workload run measured 32,946. At LANES = 4 the steady state
-below sets a tighter limit of 34,000.
+which leaves 1,732. A code change costs about five cycles. Counted from the
+start of row 21 of the old code, row 0 of the new code starts only once row
+21's window load has landed, in cycle 19 or 20 instead of 16 (16 reads, the
+write-back's store write and in sweep 0 a ``y`` read, then three cycles of
+read latency), and row 1 starts only once the cache fill has requested step
+36, in cycle 37 instead of 35 or 36 (see Register window and Coefficient cache
+below). Over the 63 code changes of a field that is about 310 cycles, and
+filling the window and the coefficient cache at the start of a field takes
+about 50, which gives about 33,130 cycles a field. The workload run measured
+33,125. At LANES = 4 the steady state below sets a tighter limit
+of 34,000.
 
-The product with ``d[n-1][k]`` is taken last in each row, so the write-back of
-row ``n`` is hidden in row ``n + 1``. With its five cycles, ``d[n][k]`` is in
-the window five cycles into row ``n + 1``, and the product that needs it comes
-in that row's last cycle, at least ten cycles later.
+Row order
+~~~~~~~~~
+
+A row takes its three parts in the order of the symbols that they read:
+
+=========  ===============================  ===============================
+cycles     rows 1 to 20                     row 0 / row 21
+=========  ===============================  ===============================
+0-7        conj(R1[j][k]) x d[n-1][j]       R1[k][j] x d[1][j] / conj(R1) part
+8-15       R0[k][j] x d[n][j]               R0 part / R0 part
+16-23      R1[k][j] x d[n+1][j]             (none)
+=========  ===============================  ===============================
+
+Each MAC takes the codes of its own parity, code ``2i + q`` for MAC ``q`` in
+cycle ``i`` of the R0 and R1 parts. In the column part the codes come rotated,
+``j = 2((i + k div 2 + 1) mod 8) + q``, so that ``j = k`` falls in cycle 7.
+That product uses ``d[n-1][k]`` of the row just finished, which comes from the
+write-back register and not from the window. A product moves through these
+stages, counted from the cycle in which the sequencer issues it:
+
+=======  ==================================================================
+cycle    stage
+=======  ==================================================================
+0        issue (selection registered)
+1        cache and window read, operands registered
+2        multiply, products registered
+3        accumulate
+4-6      write-back: scale by ``m``, round, shift and saturate
+7        iterate in the write-back register, store write
+=======  ==================================================================
+
+The write-back's five cycles count from the multiply (cycle 2 to cycle 7). The
+last product of row ``n - 1`` is issued in the cycle before row ``n`` starts
+(cycle -1 of row ``n``), so its iterate is in the write-back register from
+cycle 6 of row ``n``. The product with ``j = k`` is issued in cycle 7 and reads
+the write-back register in cycle 8, so two cycles are spare, and a row that
+starts late only adds to that. The write-back takes ``m`` and ``sh`` into a context of its own
+when the row's first product is accumulated, so the next row's reciprocal
+never reaches an iterate of the row before.
+
+Register window
+~~~~~~~~~~~~~~~
+
+The window holds three symbols of the 16 codes, 16-bit I/Q, and the matched
+filter value ``y`` of each symbol. Symbol ``n`` of code ``k`` in sweep ``s``
+takes slot ``(n + k + s) mod 3``. A code spans 22 symbols, which is 1 mod 3,
+so symbol 0 of the next code takes the slot that a symbol 22 would have taken,
+and the numbering runs on across code and sweep changes without a gap. For
+example, in sweep 1 rows 19, 20 and 21 of code 4 use slots 0, 1 and 2, and
+symbols 0 and 1 of code 5 then take slots 0 and 1.
+
+During row ``n`` the window loads symbol ``n + 2`` (or symbols 0 and 1 of the
+next code during rows 20 and 21) into the slot of symbol ``n - 1``, which the
+row reads only in its first part. The load reads the 16 codes in the order of
+that part, code ``(i + 2(k div 2) + 2) mod 16`` for read ``i``. Read ``i`` is
+issued no earlier than cycle ``i`` of the row and lands three cycles later,
+while the product that reads the same entry reads it in cycle ``i div 2 + 1``,
+so every entry is overwritten after its last use. The next row reads the new
+symbol in its third part, long after the load has landed. In sweep 0 a load
+for code ``k`` returns zero for codes ``k`` and above, and a load for the next
+code during rows 20 and 21 returns zero for codes ``k + 1`` and above, since
+``d[0][k]`` and ``d[1][k]`` are already new. The window is written only by
+loads. After the last row of a field (code 15 of sweep 3) nothing is loaded
+and no cache fill starts, and the next field starts only after the last
+write-back, with a double load of symbols 0 and 1 into slots 0 and 1.
+
+Row 0 of a code reads symbol 1 in its first part, and that symbol was loaded
+during row 21 in row 21's code order. Row 0 therefore starts only once every
+read of that load has landed, which costs about four cycles a code change.
+
+Coefficient cache
+~~~~~~~~~~~~~~~~~
+
+The cache holds one row: 48 entries of 24 bits and the 22-bit reciprocal.
+Each MAC has 24 entries. Positions 0 to 7 hold ``R0[k][j]`` (position ``p``
+holds code ``2p + q``, and the one with ``j = k`` is a null), 8 to 15 the R1
+row in the same order, and 16 to 23 the R1 column in the rotated order of the
+column part. The next code's row is read
+from the bank into the same entries by a fill program that starts with row 21
+of the old code and reads one bank word a cycle:
+
+=======  ==================================  ===========================
+steps    words                               last read by the old code
+=======  ==================================  ===========================
+0        the reciprocal                      row 21, when it starts
+1-8      R1 row, two entries a word          row 20
+9-24     R0 row, tile by tile                row 21, cycles 8-15
+25-40    R1 column, one entry a word, in     row 21, cycles 0-7
+         the order of the entries
+=======  ==================================  ===========================
+
+Each R0 tile of four codes takes four steps, whatever it reads: a tile right
+of the diagonal reads two words, the diagonal tile three and a tile left of it
+four, and the other steps read nothing. Step ``t`` is requested in cycle
+``t + 1`` of row 21 and written at the end of cycle ``t + 4``. An R0 entry of
+position ``p`` is read by row 21 in cycle ``p + 9`` and written no earlier
+than the end of cycle ``11 + 2p``, and the column entries are written from
+cycle 29 on, after row 21 has read them in cycles 1 to 8. The first row of the
+new code (R1 then R0) may start once step 13 has been requested, which row 21's
+16 cycles always cover. The second (column first) may start once step 36 has,
+in cycle 37 or later. Its last column entry (step 40) is then written at the
+end of cycle 44 and read in cycle 45, with no cycle to spare, and a later
+start only adds to that. The reciprocal is taken into the row context when a
+row starts, so row 21 keeps its own.
 
 Store port
 ~~~~~~~~~~
@@ -256,10 +362,13 @@ Store port
 The iterate store has one port. During row ``n`` the window loads symbol
 ``n + 2`` (16 reads) and the write-back of the row before writes one word, so a
 24-cycle row uses 17 of its 24 cycles and leaves seven for the waiting area.
+The write-back takes the port in its fixed cycle, and the window loads, the
+waiting area's reads and the matched-filter writes, in that order, take the
+cycles it leaves.
 Sweep 0 also reads ``y`` from the waiting area, about nine words a code, which
 is under one a row. At a code change, rows 20 and 21 load symbols 0 and 1 of
-the next code into the two window slots that are free (symbols 22 and 23 do not
-exist), so nothing is reloaded in a stall. The 16-cycle rows 21 and 0 then
+the next code into the slots of symbols 19 and 20 (see Register window), so
+nothing is reloaded in a stall. The 16-cycle rows 21 and 0 then
 carry 17 or 18 accesses (16 reads, a write and, in sweep 0, a ``y`` read) and
 stretch by one or two cycles each, about four cycles a code change.
 
@@ -284,9 +393,9 @@ correlator keeps its own pace only while::
 
     4 x T_field <= 2 x LANES x T_corr
 
-At LANES = 2 the lanes set the pace. A lane needs 4 x 32,946 = 131,784 cycles
+At LANES = 2 the lanes set the pace. A lane needs 4 x 33,125 = 132,500 cycles
 a timeslot and the correlator 4 x 16,632 = 66,528, so a carrier-sector leaves
-the lanes every 32,946 cycles and the correlator waits for a free bank about
+the lanes every 33,125 cycles and the correlator waits for a free bank about
 half the time. The interval between carrier-sectors then measures the lanes,
 so the correlator's timeslot figure is its own busy time for one
 carrier-sector, which CORR_MAX reports (16,632 cycles in the workload run).
@@ -298,17 +407,17 @@ LANES = 4 it reads ``T_field <= 2 x T_corr``, so for the correlator's limit
 of 17,000 cycles a carrier-sector to hold in steady state, a field must stay
 under 2 x 17,000 = 34,000 cycles. That is tighter than the lane's own limit of
 34,500, and the lane is held to 34,000. The measured figures would leave
-2 x 16,632 - 32,946 = 318 cycles a field there.
+2 x 16,632 - 33,125 = 139 cycles a field there.
 
 A subframe carries three timeslots, so at LANES = 2 the correlator handles 12
 carrier-sectors and every lane solves 12 fields. The lanes set the pace, so the
 last lane starts after two correlations and then solves its 12 fields without a
 gap::
 
-    2 x 16,632 + 12 x 32,946 = 428,616 cycles
+    2 x 16,632 + 12 x 33,125 = 430,764 cycles
 
 The reciprocals and the last output records add a few hundred cycles to that,
-and the workload run took 429,110 cycles for its subframe (four
+and the workload run took 431,258 cycles for its subframe (four
 carrier-sectors in each of three timeslots). At LANES = 4 and the unit limits
 the same sum is 4 x 17,000 + 12 x 34,500 = 482,000 cycles, and the schedule
 model, which is written for LANES = 4 at the unit limits, gives 483,585 (see
@@ -329,9 +438,9 @@ for the layout, of the run record *Floorplan at 60% with stacked banks*.
 item                              limit                       as built
 ================================  ==========================  =====================
 correlator, one carrier-sector    17,000 cycles               16,632 cycles
-lane, one field                   34,500 cycles (34,000 in    32,946 cycles
+lane, one field                   34,500 cycles (34,000 in    33,125 cycles
                                   steady state, LANES = 4)
-subframe, 12 carrier-sectors      625,000 cycles              429,110 cycles
+subframe, 12 carrier-sectors      625,000 cycles              431,258 cycles
 die                               under 7 mm2, 1.5 to 1.7:1   4.559 mm2, 1.583:1
 SRAM read paths, routed           8.0 ns                      +1.21 ns slack or more
 ================================  ==========================  =====================
@@ -724,8 +833,41 @@ need at 60% beside its three macros, in one half of the core less the spine::
 
 The larger of the two lanes (644,215 and 640,901 um2) sets it. The south band
 is 100 um rounded up to rows, 102.1 um, and the north band takes the remaining
-374.2 um. The outline follows the netlist, so it is derived again whenever the
-cell area changes. Rev B keeps the base revision's outline.
+374.2 um. These are the figures of the release 1.0 netlist, from which the
+outline was fixed at RTL freeze. The core keeps its 5,512 sites and 437 rows,
+the lane bands their 311 rows, and every signal pin its place, whatever the
+netlist's area now is. Rev B keeps the base revision's outline.
+
+Since the lane area recovery of release 1.1 the two-lane cells take
+1,698,632 um2 after the scan swap (lanes of 528,941 and 527,174 um2), so the
+same core starts at 53.0% instead of 60.1%.
+
+Four lanes
+~~~~~~~~~~
+
+The same derivation, applied to a synthesis of the release 1.1 RTL at
+LANES = 4 with every flop counted as its scan twin (``make outline-lanes4``),
+gives the outline that a four-lane block would take. The 14 macros take
+1,948,344 um2 with their halos, the four lanes 525,173 to 532,011 um2 of cells
+each and the rest of the block 658,974 um2::
+
+    A_core = 2,769,841 / 0.60 + 1,948,344       = 6,564,746 um2
+    W_core = 3,240.92 um, rounded to 3,240.00 um
+    H_core = 2,026.16 um, rounded to 2,026.08 um  (536 rows)
+    die    = 3,280.32 x 2,071.44 um             = 6.795 mm2, 1.584:1
+    U      = 2,769,841 / (6,564,499 - 1,948,344) = 60.0%
+
+Lanes 0 and 1 then share the upper lane band and lanes 2 and 3 the lower one,
+each band as high as its largest lane needs::
+
+    H_lane = (532,011 / 0.60 + 392,856) / 1,545.00 = 828.2 um, 831.6 um in rows
+
+With the south band of 102.1 um, the north band keeps 260.8 um, of which the
+response macros and their halo take 239.8 um. The input unit, correlator and
+reciprocal unit would then sit beside the macros, in the 1,789 um of the north
+band that they leave free, rather than below them as at two lanes. At release
+1.0's lane area the same derivation gave 3,460.80 x 2,181.06 um (7.548 mm2),
+over the 7 mm2 that the chip allows. No four-lane layout has been made.
 
 =================================  ================================
 figure                             stacked banks, routed
