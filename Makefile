@@ -377,15 +377,17 @@ CI_STEPS := lint model-check signoff-ci lanes-test ci-flow check-flow-bad ci-equ
 	check-floorplan-bad scan-sim reset-x antenna-strict-bad current-density-bad lane-area-bad revb-equiv ci-early-revb
 
 ci:
-	@passed=0; failed=0; failures=; \
+	@passed=0; failed=0; failures=; times=; begin=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 		echo "== $$step"; start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
 		else failed=$$((failed + 1)); failures="$$failures $$step"; result=FAILED; fi; \
 		echo "== $$step $$result after $$(($$(date +%s) - start)) s"; \
+		times="$$times $$step=$$(($$(date +%s) - start))"; \
 	done; \
+	echo "step times (s):$$times"; \
 	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed after $$(($$(date +%s) - begin)) s"; \
 	test $$failed -eq 0
 
 lint:
@@ -515,8 +517,10 @@ reset-x: $(FINAL).odb
 # Antennas behind a higher metal
 # The kit's antenna deck takes a gate as protected when a diode lies anywhere on its net, even where
 # only a higher metal joins them. A stricter copy made at run time counts each layer until a diode is
-# joined, on the final GDS of both levels side by side. The check must fail on a copy of the layout
-# without the router's diodes, and on a missing GDS.
+# joined, on the final GDS of both levels side by side.
+# In CI the check reads only the nets of the router's diodes, traced through the final GDS and written
+# with every cell on them, since the deck takes about 25 minutes on the whole GDS. It must pass on
+# those nets, fail on them without their diodes, and fail on a missing GDS.
 ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_THREADS := 4
 ANTENNA_CHECK = $(PYTHON) flow/check_antennas.py --kit-deck $(ANTENNA_DECK) --klayout $(KLAYOUT) \
@@ -535,7 +539,11 @@ antenna-strict:
 
 antenna-strict-bad: $(RESULTS)/6_final.gds
 	rm -rf $(ANTENNA_BAD) && mkdir -p $(ANTENNA_BAD)
-	$(PYTHON) tests/remove_diodes.py $(RESULTS)/6_final.gds $(ANTENNA_BAD)/no_diodes.gds --top $(DESIGN)
+	$(PYTHON) tests/clip_diode_nets.py $(RESULTS)/6_final.gds $(ANTENNA_BAD)/diode_nets.gds --top $(DESIGN)
+	$(PYTHON) tests/remove_diodes.py $(ANTENNA_BAD)/diode_nets.gds $(ANTENNA_BAD)/no_diodes.gds --top $(DESIGN)
+	@$(ANTENNA_CHECK) --gds $(ANTENNA_BAD)/diode_nets.gds --work $(ANTENNA_BAD)/diode_nets \
+		> $(ANTENNA_BAD)/diode_nets.txt 2>&1; status=$$?; cat $(ANTENNA_BAD)/diode_nets.txt; \
+		test $$status -eq 0 || { echo "the diodes' nets failed with their diodes"; exit 1; }
 	@if $(ANTENNA_CHECK) --gds $(ANTENNA_BAD)/no_diodes.gds --work $(ANTENNA_BAD)/no_diodes \
 		> $(ANTENNA_BAD)/no_diodes.txt 2>&1; then cat $(ANTENNA_BAD)/no_diodes.txt; \
 		echo "the missing diodes were not caught"; exit 1; fi
@@ -543,7 +551,7 @@ antenna-strict-bad: $(RESULTS)/6_final.gds
 	@if $(ANTENNA_CHECK) --gds $(ANTENNA_BAD)/absent.gds --work $(ANTENNA_BAD)/absent > $(ANTENNA_BAD)/absent.txt 2>&1; then \
 		echo "a missing GDS passed"; exit 1; fi
 	@cat $(ANTENNA_BAD)/absent.txt
-	@echo "missing diodes and missing GDS caught"
+	@echo "diodes' nets passed; missing diodes and missing GDS caught"
 
 # Current density of the supply grid
 # Sign-off's drop analysis writes the current of every grid segment but holds none to a limit, so the
