@@ -1,0 +1,148 @@
+CI run time
+===========
+
+``make ci`` runs its steps one after the other and prints each step's time.
+CI aims at 30 minutes, and the last landing's run took 39 minutes 12 s. That
+run was ``.ci/run`` at commit a589b1a in a fresh clone, beside the sign-off
+and release runs of the run record "Current density of the supply grid", so
+the machine was shared. Its step times in seconds:
+
+===================  ====  ===================  ====
+step                 s     step                 s
+===================  ====  ===================  ====
+lint                 1     check-floorplan      5
+model-check          6     check-floorplan-bad  0
+signoff-ci           377   scan-sim             7
+lanes-test           16    reset-x              2
+ci-flow              108   antenna-strict-bad   1599
+check-flow-bad       12    current-density-bad  1
+ci-equiv             14    revb-equiv           46
+ci-early             70    ci-early-revb        88
+===================  ====  ===================  ====
+
+``antenna-strict-bad`` alone was two thirds of the run.
+
+The strict antenna step
+-----------------------
+
+The step removed the router's diode from a copy of the final GDS and ran the
+strict antenna deck on the whole copy, which had to fail. We ran the step again
+on a clean clone of commit 13fba59 with the GDS already built, while other
+work shared the machine. It took 32 minutes 14 s, with 32 minutes 20 s of
+processor time, so the deck's four threads gave nothing. Its log shows where
+the time goes:
+
+=================================================  ===========
+phase of the deck                                  time
+=================================================  ===========
+reading the GDS (38.4 million polygons)            33 s
+derived layers                                     1 min 3 s
+Ant.a and Ant.c                                    9 s
+net ratios, Metal1 to TopMetal2, one per layer     20 min 3 s
+diode flag and the merged ratio layer              4 min 5 s
+Ant.b, Ant.d, Ant.e, Ant.f, Ant.g to Ant.i         5 min 42 s
+the copy without the diode, and the report         39 s
+=================================================  ===========
+
+Every ratio is a new net extraction of the whole block with one more layer
+joined, and KLayout extracts nets on one core. A faster deck is not an option,
+since the point of the step is to try the same deck and the same script that
+judge the layout in ``make antenna-strict``.
+
+The deck only needs the nets that the diode protected, so the step now reads
+those nets alone. ``tests/clip_diode_nets.py`` starts at the Metal1 under the
+diode's signal pin label and follows touching shapes through Metal1 to
+TopMetal2 and their vias in the final GDS until nothing new is reached. The
+wires and vias that it finds are written into a new top cell of the design's
+name, and every cell with a device that a net shape belongs to is placed there
+whole. The diode is one of those cells. ``tests/remove_diodes.py`` then removes
+the diode from that clip. The check must now pass on the clip, fail on it
+without the diode (with markers of Ant.b) and fail on a missing GDS.
+
+This differs from the window that the run record "Strict antennas and the
+extra DRC rules" dropped. A window cuts other nets and leaves wires without
+the cells that drive them, so it failed with the diode too. The traced nets
+are never cut, and every gate and driver on them comes with its cell. A wire
+that the trace missed would leave the clip with less metal, so the check
+would pass without the diode and the step would fail. The trace fails when it
+finds no diode, and when the nets reach more than 200,000 shapes, which would
+mean that a supply had been joined. Both were seen, on the clip without its
+diode and on a first trace that started from the diode's whole Metal1, rails
+included.
+
+On the layout of commit 13fba59 the clip holds the diode and the six
+``scan_en`` tree roots (284 shapes), and the check without the diode gave
+the same 48 markers as the whole GDS without it. Every marker's gate polygon
+and every ratio value in the two reports are equal:
+
+.. code-block:: text
+
+   FAIL Ant.b_Metal4: 3 markers
+   FAIL Ant.b_Metal5: 15 markers
+   FAIL Ant.b_TopMetal1: 15 markers
+   FAIL Ant.b_TopMetal2: 15 markers
+
+The new step ran at commit 5e5017b, whose changed lanes give a new layout,
+in the same clone with the GDS removed first, so that the step merged it again
+as it does in CI:
+
+.. code-block:: text
+
+   build/antenna_bad/diode_nets.gds: nets of 1 sg13g2_antennanp, 303 shapes, 6 cells (sg13g2_antennanp, sg13g2_buf_4)
+   build/antenna_bad/no_diodes.gds: 1 sg13g2_antennanp removed
+   PASS antennas: 31 rules of the strict deck, no marker on build/antenna_bad/diode_nets.gds
+   FAIL Ant.b_Metal5: 9 markers
+   FAIL Ant.b_TopMetal1: 9 markers
+   FAIL Ant.b_TopMetal2: 9 markers
+   FAIL input: build/antenna_bad/absent.gds is missing
+   diodes' nets passed; missing diodes and missing GDS caught
+   == antenna-strict-bad passed after 32 s
+
+Of the 32 s, the trace took 6.5 s, the two deck runs 3.5 s and 2.6 s, and
+most of the rest is the GDS merge, which the step did before too.
+``make antenna-strict`` in sign-off still reads the whole GDS of both levels.
+
+Sign-off's bench checks
+-----------------------
+
+``signoff-ci`` is sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and
+``mutants`` checks, and the mutant check alone reports 377 s, as long as the
+whole step. By default sign-off uses every core that the process may run on,
+and ``-j`` can only give it fewer. ``make ci`` passes no ``-j``, so on the
+15-core machine the mutant runs already go 15 at a time. Its settings have no other key for this, and ``patience`` only
+stretches the time-outs. The step was left as it is. In the last CI run it
+shared the cores with a sign-off run on 8, so it should be faster on an idle
+machine.
+
+Running independent steps side by side was not done. The steps that remain
+add up to about 13 minutes by the figures above, sign-off and the layout
+sessions already use several cores each, and a log of one step after the
+other is easier to read. ``make ci`` now ends with a line of every step's time
+and the total.
+
+Before and after
+----------------
+
+======================  ===========================  ==========================
+figure                  before                       after
+======================  ===========================  ==========================
+antenna-strict-bad      1599 s (last CI run, with    32 s (clone at 5e5017b,
+                        the GDS merge)               with the GDS merge)
+same, no GDS merge      1934 s (clone at 13fba59)    about 13 s (5e5017b)
+whole CI                39 min 12 s (last CI run)    not measured; about 13 min
+                                                     by the last run's other
+                                                     step times
+======================  ===========================  ==========================
+
+Both clone runs shared the machine with other engineers' runs (load 5 to 14
+on 15 cores) and used at most four threads.
+
+What was not measured
+---------------------
+
+The whole of ``make ci`` has not run since the change, and nothing here ran
+on an idle machine. The figure of about 13 minutes adds the last CI run's
+other step times to the new step's 32 s, and the step ``lane-area-bad``, added
+since that run, took 1 s in the clone. The whole-CI time on an idle machine is
+still to be measured when the final CI runs, and ``signoff-ci`` with it.
+The clip was compared with the whole GDS on the layout of commit 13fba59 only.
