@@ -99,7 +99,9 @@ as it does in CI:
    == antenna-strict-bad passed after 32 s
 
 Of the 32 s, the trace took 6.5 s, the two deck runs 3.5 s and 2.6 s, and
-most of the rest is the GDS merge, which the step did before too.
+most of the rest is the GDS merge, which the step did before too. The deck on
+this layout's whole GDS without the diode took 25 minutes 37 s (4.8 GB) and
+gave the same 27 markers as the clip, equal in every gate polygon and ratio.
 ``make antenna-strict`` in sign-off still reads the whole GDS of both levels.
 
 Sign-off's bench checks
@@ -129,12 +131,14 @@ figure                  before                       after
 antenna-strict-bad      1599 s (last CI run, with    32 s (clone at 5e5017b,
                         the GDS merge)               with the GDS merge)
 same, no GDS merge      1934 s (clone at 13fba59)    about 13 s (5e5017b)
+deck on the copy        1537 s (5e5017b, whole GDS   6.1 s (5e5017b, both
+without the diode       without the diode)           clip runs)
 whole CI                39 min 12 s (last CI run)    not measured; about 13 min
                                                      by the last run's other
                                                      step times
 ======================  ===========================  ==========================
 
-Both clone runs shared the machine with other engineers' runs (load 5 to 14
+The clone runs shared the machine with other engineers' runs (load 5 to 14
 on 15 cores) and used at most four threads.
 
 What was not measured
@@ -145,4 +149,5 @@ on an idle machine. The figure of about 13 minutes adds the last CI run's
 other step times to the new step's 32 s, and the step ``lane-area-bad``, added
 since that run, took 1 s in the clone. The whole-CI time on an idle machine is
 still to be measured when the final CI runs, and ``signoff-ci`` with it.
-The clip was compared with the whole GDS on the layout of commit 13fba59 only.
+The clip was compared with the whole GDS on the base revision's layouts of
+commits 13fba59 and 5e5017b, not on rev B's, which the step does not read.
