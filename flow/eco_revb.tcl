@@ -105,9 +105,23 @@ foreach lane [lsort -integer [dict keys $iterate_nets]] {
         lappend touched_nets $net
     }
 
-    # wb_active fans out to 32 gates, so it gets a buffer tree within the fanout limit.
-    build_buffer_tree $enable_net $enable_sinks [$enable_buffer getName] $enable_fanout revb_lane${lane}_active
-    lappend touched_nets $enable_net
+    # wb_active fans out to 32 gates, so it gets a buffer tree within the fanout limit. The register
+    # keeps the loads it already has, which can leave no room for the tree's first level, so the tree
+    # hangs from one buffer beside the register and adds a single load to it.
+    set enable_driver ""
+    foreach iterm [$enable_net getITerms] {
+        if {[$iterm isOutputSignal]} { set enable_driver $iterm }
+    }
+    if {$enable_driver eq ""} { error "[$enable_net getName] has no driver" }
+    lassign [[$enable_driver getInst] getLocation] x y
+    set root [odb::dbInst_create $block $enable_buffer revb_lane${lane}_active_root]
+    set root_net [odb::dbNet_create $block revb_lane${lane}_active_root_net]
+    [$root findITerm A] connect $enable_net
+    [$root findITerm X] connect $root_net
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    build_buffer_tree $root_net $enable_sinks [$enable_buffer getName] $enable_fanout revb_lane${lane}_active
+    lappend touched_nets $enable_net $root_net
     puts "lane $lane: [llength $nets] iterate bits gated by [$enable_net getName]"
 }
 

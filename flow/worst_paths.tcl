@@ -29,9 +29,20 @@ read_spef $spef
 tee -quiet -file $out/annotation.txt {report_parasitic_annotation -report_unannotated}
 
 # Worst slack of the whole design, which should be sign-off's own
+# Sign-off's worst slack leaves out the output ports, which it judges apart against the mean clock
+# arrival, so the worst path here is the first one that ends on a register or macro pin.
+proc worst_internal {side} {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+        set end [get_property $path endpoint]
+        if {[llength [get_ports -quiet [get_full_name $end]]] == 0} {
+            return [get_property $path slack]
+        }
+    }
+    error "no $side path ends inside the block"
+}
 set worst [open $out/worst.txt w]
-puts $worst [format "worst setup %.4f" [worst_slack -max]]
-puts $worst [format "worst hold %.4f" [worst_slack -min]]
+puts $worst [format "worst setup %.4f" [worst_internal max]]
+puts $worst [format "worst hold %.4f" [worst_internal min]]
 close $worst
 
 # Pins of the groups
