@@ -26,3 +26,6 @@ release 1.0,Release 1.0 sign-off,2,sign-off,0.808,0.000,0.076,0,0,4558869
 release 1.0 rev B,Release 1.0 sign-off,2,sign-off,0.808,0.000,0.076,0,0,4558869
 current density check,Current density of the supply grid,2,sign-off,0.808,0.000,0.076,0,0,4558869
 current density check rev B,Current density of the supply grid,2,sign-off,0.808,0.000,0.076,0,0,4558869
+lane area recovery,Lane area recovery,2,detailed route,0.730,0.000,0.073,0,0,4558869
+lane area recovery sign-off,Lane area recovery,2,sign-off,0.415,0.000,0.075,0,0,4558869
+lane area recovery sign-off rev B,Lane area recovery,2,sign-off,0.415,0.000,0.075,0,0,4558869
