@@ -488,7 +488,11 @@ The lane count was set from the first synthesis of the full RTL (run record
 instances, where the plan had allowed 17,000, and the block to 86,512 at
 LANES = 2, 115,187 at LANES = 3 and 143,873 at LANES = 4. Two lanes come
 closest to the block's target of about 100,000 instances, and the final
-two-lane layout holds 104,159 cells without fill.
+two-lane layout held 104,159 cells without fill at release 1.0. The lane area
+recovery of release 1.1 took a lane to about 26,600 cells and 5,090 flops, the
+two-lane block to 82,255 synthesized instances and 97,801 placed cells, and a
+LANES = 4 synthesis to 135,759 instances, whose outline is derived under
+Outline.
 
 Read paths
 ~~~~~~~~~~
@@ -631,10 +635,11 @@ from the west edge). The tree is built of the kit's buffers alone. A
 ``sg13g2_buf_16`` (1, 2, 5, 13 and 13 cells), which spreads over the die. Below
 it, levels of ``sg13g2_buf_8`` and ``sg13g2_buf_4`` reach about 600 leaf
 buffers of ungated registers, and a few ``sg13g2_buf_1`` pad the shorter
-branches. The 365 clock gates hang off the trunk 1.1 to 1.5 ns after the pin,
-and each drives a subtree of one or two levels of its own (about 2,260 leaf
-buffers in all). A register sees 10 to 12 levels, and the tree has 3,670
-buffers for 19,934 registers. The clock nets are routed on Metal2 to Metal5
+branches. The clock gates hang off the trunk 1.1 to 1.5 ns after the pin,
+and each drives a subtree of one or two levels of its own. At release 1.0 the
+tree had 3,670 buffers for 19,934 registers and 365 gates, and a register saw
+10 to 12 levels. Since the lane area recovery it has 3,207 buffers for 16,522
+registers and 325 gates (release 1.1 sign-off run). The clock nets are routed on Metal2 to Metal5
 with the default width and spacing, because timing repair after the tree
 stopped on the non-default rules. Crosstalk is not analysed, on the clock nets
 or on any other net.
@@ -646,21 +651,21 @@ inputs and gives each read the same time back (see Read paths). ``clk_reg``
 serves only the register port in the south band, through 73 buffers in five or
 six levels.
 
-The tree as built (``make clock-skew`` on the layout of the sign-off run of the
-base revision) reaches the registers at these times after the pin, midway
-between early and late arrival. Sign-off's own latest arrival for ``clk`` is
-2.08 ns at the slow corner, 1.33 ns at the typical one and 0.90 ns at the fast
-one.
+The tree as built (``make clock-skew`` on the layout of the release 1.1
+sign-off run of the base revision) reaches the registers at these times after
+the pin, midway between early and late arrival. Sign-off's own mean arrival
+for ``clk`` is 1.92 ns at the slow corner, 1.23 ns at the typical one and
+0.84 ns at the fast one.
 
 =======  ========  =====================  =====  ==================
 corner   clock     insertion (min-max)    mean   skew
 =======  ========  =====================  =====  ==================
-slow     clk       1.831-2.026 ns         1.935  0.195 ns
-slow     macros    0.994-1.052 ns         1.031  0.884-0.941 ns lead
-slow     clk_reg   0.901-0.927 ns         0.910  0.026 ns
-fast     clk       0.817-0.900 ns         0.857  0.083 ns
-fast     macros    0.437-0.480 ns         0.466  0.377-0.419 ns lead
-fast     clk_reg   0.384-0.398 ns         0.391  0.013 ns
+slow     clk       1.674-1.957 ns         1.797  0.282 ns
+slow     macros    0.969-1.022 ns         0.998  0.775-0.828 ns lead
+slow     clk_reg   0.758-0.822 ns         0.781  0.064 ns
+fast     clk       0.751-0.851 ns         0.798  0.100 ns
+fast     macros    0.431-0.472 ns         0.454  0.326-0.367 ns lead
+fast     clk_reg   0.326-0.353 ns         0.336  0.028 ns
 =======  ========  =====================  =====  ==================
 
 The insertion is set by distance and by the gates. The farthest registers lie
@@ -728,7 +733,8 @@ Metal4, and Metal5 runs east-west, so a signal can cross a macro only
 east-west on Metal5. North-south traffic therefore runs in a spine 150 um wide
 down the middle of the block, which no macro enters. The floorplan as built is
 that of the run record *Floorplan at 60% with stacked banks*, and the figures
-below are taken from it.
+below are taken from it. Release 1.1 keeps this floorplan, its bands and its
+pins, with less cell area in the lane bands (see Outline).
 
 =========  ==========  ==============================================================
 band       height      contents

@@ -133,21 +133,25 @@ antenna-strict-bad      1599 s (last CI run, with    32 s (clone at 5e5017b,
 same, no GDS merge      1934 s (clone at 13fba59)    about 13 s (5e5017b)
 deck on the copy        1537 s (5e5017b, whole GDS   6.1 s (5e5017b, both
 without the diode       without the diode)           clip runs)
-whole CI                39 min 12 s (last CI run)    not measured; about 13 min
-                                                     by the last run's other
-                                                     step times
+whole CI                39 min 12 s (last CI run)    11 min 34 s (.ci/run in a
+                                                     fresh clone of cef4823,
+                                                     empty HOME, idle machine)
 ======================  ===========================  ==========================
 
 The clone runs shared the machine with other engineers' runs (load 5 to 14
 on 15 cores) and used at most four threads.
 
+The whole CI
+------------
+
+``.ci/run`` then ran in a fresh clone of commit cef4823 with an empty HOME,
+alone on the machine, and passed all 17 steps in 693 s of steps (11 min 34 s
+in all). The longest steps were ``signoff-ci`` (271 s), ``ci-flow`` (110 s),
+``ci-early-revb`` (86 s), ``ci-early`` (74 s), ``revb-equiv`` (48 s) and
+``antenna-strict-bad`` (36 s).
+
 What was not measured
 ---------------------
 
-The whole of ``make ci`` has not run since the change, and nothing here ran
-on an idle machine. The figure of about 13 minutes adds the last CI run's
-other step times to the new step's 32 s, and the step ``lane-area-bad``, added
-since that run, took 1 s in the clone. The whole-CI time on an idle machine is
-still to be measured when the final CI runs, and ``signoff-ci`` with it.
 The clip was compared with the whole GDS on the base revision's layouts of
 commits 13fba59 and 5e5017b, not on rev B's, which the step does not read.
