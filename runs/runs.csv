@@ -29,3 +29,6 @@ current density check rev B,Current density of the supply grid,2,sign-off,0.808,
 lane area recovery,Lane area recovery,2,detailed route,0.730,0.000,0.073,0,0,4558869
 lane area recovery sign-off,Lane area recovery,2,sign-off,0.415,0.000,0.075,0,0,4558869
 lane area recovery sign-off rev B,Lane area recovery,2,sign-off,0.415,0.000,0.075,0,0,4558869
+release 1.1,Release 1.1 sign-off,2,sign-off,0.415,0.000,0.075,0,0,4558869
+release 1.1 rev B,Release 1.1 sign-off,2,sign-off,0.415,0.000,0.077,0,0,4558869
+extra DRC rules 1.1,Release 1.1 sign-off,2,sign-off,,,,,0,4558869

@@ -20,82 +20,120 @@ It is made by `make picture` (`build/jd_solver/jd_solver.jpg`, copied here).
 
 ## Status
 
-Release 1.0. Both revisions are signed off at commit f6036d6, which adds the
-supply grid's current-density check to `make signoff` and leaves the layouts
-of commit 6499d44 unchanged (every final DEF equal byte for byte). In a fresh
-clone with an empty build folder, `make signoff SIGNOFF_ARGS=--record` rebuilt
-both revisions and their hand-off views and gave SIGNOFF PASS for the base
-revision `jd_solver` (28 checks) and for rev B `jd_solver_revb` (29 checks,
-frozen included). The lock check had nothing to compare in the clone, which
-has no reference copy of the locked limits beside it. Rev B's routed netlist
-was proved equal to its patched RTL, and the project's own checks in that run
-passed: strict antennas and current density on both layouts, equivalence of
+Release 1.1: the lane area recovery, at unchanged function. A lane's cell area
+came down from 644,215 to 528,941 um2 (17.9%), so that the specification's
+outline derivation gives a four-lane die of 6.795 mm2 (3,280.32 x 2,071.44 um)
+against 7.548 mm2 before, under the 6.9 mm2 aimed at. The window holds three
+symbols instead of four and the coefficient cache one row instead of two (run
+record "Lane area recovery"; specification, section Schedules). The released
+block keeps release 1.0's outline, bands and pins.
+
+Both revisions are signed off at commit cef4823, from which release 1.1
+builds. In a fresh clone of that commit with an empty build folder and the
+locked limits beside it, `make signoff` rebuilt both revisions and their
+hand-off views in 55 minutes and gave SIGNOFF PASS for the base revision
+`jd_solver` (30 checks) and for rev B `jd_solver_revb` (31 checks), lock and
+record included. Rev B's ECO added 74 cells and moved none, and its routed
+netlist was proved equal to its patched RTL. The project's own checks in that
+run passed: strict antennas and current density on both layouts, equivalence of
 the base netlist, scan shift, reset from X, LANES = 3 and 4, floorplan,
-utilization, clock skew and the worst paths by group. `make release` at
-commit a589b1a (the same inputs) then gave SIGNOFF PASS under the release bars
-for both levels (30 and 31 checks, lock and the record against
-`runs/signoff.csv` included). The run record is "Current density of the supply
-grid" in `runs/`, and the table below comes from those runs unless it names
-another. The RTL is frozen at commit 5a7a0a3 (see "RTL freeze").
+utilization, clock skew and the worst paths by group. `make release` on the
+same clone and commit then gave SIGNOFF PASS under the release bars for both
+levels (30 and 31 checks) in 49 minutes, on a second run after the first was
+stopped by the machine's memory limit while an extra DRC run shared it. The
+run record is "Release 1.1 sign-off" in `runs/`, and the table below comes
+from those runs unless it names another. CI (`.ci/run` in a fresh clone of cef4823, empty HOME, idle machine)
+passed its 17 steps in 11 min 34 s.
+
+Release 1.0 (two lanes of the first RTL) still builds from commit 13fba59,
+where it was signed off with setup slack +0.808 ns, 86,504 synthesized cells
+and 83.3 mW.
 
 The signing runs use the kit's DRC deck without its extra rules
 (`[decks] extra_rules = false`, as a release of this size does too). The extra
 rules ran separately on the same layouts with `make drc-extra` and passed with
-no marker (run record "Strict antennas and the extra DRC rules").
+no marker on both levels (run record "Release 1.1 sign-off").
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 3% setup uncertainty | 8.0 ns | +0.808 ns setup slack (func, slow); +3.18 ns at fast | sign-off |
-| hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.076 ns (func, fast); +0.116 ns at slow | sign-off |
+| core clock, slow corner, 5% OCV, 3% setup uncertainty | 8.0 ns | +0.415 ns setup slack (func, slow); +3.17 ns at fast | sign-off |
+| hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.075 ns (func, fast); +0.178 ns at slow | sign-off |
 | register port clock | 20.0 ns, asynchronous | met in both modes | sign-off |
-| scan shift | 40 ns, 16 chains | +5.74 ns setup, +0.077 ns hold; all 16 chains flush | sign-off; `make scan-sim` |
-| lane field | at most 34,500 cycles | 32,946 | bench workload run |
+| scan shift | 40 ns, 16 chains | +5.66 ns setup, +0.075 ns hold; all 16 chains flush | sign-off; `make scan-sim` |
+| lane field | at most 34,500 cycles | 33,125 | bench workload run |
 | correlator timeslot | at most 17,000 cycles | 16,632 | bench workload run |
-| subframe, 4 carrier-sectors x 3 timeslots | at most 625,000 cycles | 429,110 | bench workload run |
-| instances | about 100,000 | 86,504 synthesized, 104,159 placed (no fill) | sign-off size and routing |
-| die | under 7 mm2, about 1.6:1 | 2686.08 x 1697.22 um, 4.559 mm2, 1.583:1 | sign-off |
-| starting utilization | 60% | 60.1% | `make check-floorplan` |
+| subframe, 4 carrier-sectors x 3 timeslots | at most 625,000 cycles | 431,258 | bench workload run |
+| write-back | at most five cycles | five, asserted in every bench run | sign-off bench |
+| instances | about 100,000 | 82,255 synthesized, 97,801 placed (no fill); rev B 82,426 and 97,875 | sign-off |
+| die | under 7 mm2, about 1.6:1 | 2686.08 x 1697.22 um, 4.559 mm2, 1.583:1 (frozen) | sign-off |
+| four-lane die, derived | at most 6.9 mm2 at 60%, about 1.6:1 | 3,280.32 x 2,071.44 um, 6.795 mm2, 1.584:1 | `make outline-lanes4` |
+| starting utilization | 60% | 53.0% in the frozen outline (60.1% at release 1.0) | `make check-floorplan` |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 carry all signal wire | sign-off routing |
-| static IR drop | 3% per rail | 0.44% (5.2 mV) on the workload's 83.3 mW | sign-off |
-| full scan and clock gating | required | 20,273 scan flops in 16 chains, 365 clock gates | layout; `make scan-sim` |
+| static IR drop | 3% per rail | 0.40% (4.8 mV) on the workload's 81.1 mW | sign-off |
+| full scan and clock gating | required | 16,861 scan flops in 16 chains, 325 clock gates | layout; `make scan-sim` |
 | DRC and LVS | clean | 0 markers, LVS clean; extra rules 0 markers | sign-off; `make drc-extra` |
 | antennas | clean | clean in sign-off and in the strict deck on both levels | sign-off; `make antenna-strict` |
-| supply grid current density | within the kit's DC limits | worst layer Metal1 rails at 21% of the limit | `make current-density` |
-| clock insertion and skew (slow) | for the chip | mean 1.935 ns, skew 0.195 ns | `make clock-skew` |
-| bench | coverage and mutant bars | 99.1% lines, 97.9% branches; mutants 93% all, 85% control | sign-off |
+| supply grid current density | within the kit's DC limits | worst layer Metal1 rails at 22% of the limit | `make current-density` |
+| clock insertion and skew (slow) | for the chip | mean 1.797 ns, skew 0.282 ns | `make clock-skew` |
+| bench | coverage and mutant bars | 98.9% lines, 97.6% branches; mutants 93% all, 85% control | sign-off |
 | rev B equivalence with its RTL | proved | proved | `make revb-equiv` |
+
+Against release 1.0 (its sign-off runs), both revisions now have:
+
+| figure | release 1.0 base | release 1.0 rev B | release 1.1 base | release 1.1 rev B |
+| --- | --- | --- | --- | --- |
+| synthesized cells | 86,504 | 86,483 | 82,255 | 82,426 |
+| flops | 20,273 | 20,273 | 16,861 | 16,861 |
+| placed cells, no fill | 104,159 | 104,231 | 97,801 | 97,875 |
+| standard-cell area (um2) | 2,110,920 | 2,111,580 | 1,863,723 | 1,864,394 |
+| starting utilization | 60.1% | 60.1% | 53.0% | 53.0% |
+| power on the workload (mW) | 83.3 | 83.3 | 81.1 | 81.1 |
 
 ## Open items and what is not checked
 
 - Nothing is pending in sign-off for either level.
-- Rev B's 72 gates sit beside the write-back registers, not in the strip
-  reserved at each store's pin edge, which the registers are 80 to 155 um from.
-- Eleven mutants survive, five of the first draw and six of the second,
-  because no port-level test that we could find reaches them (run records "Mutants and the bench runs that catch them" and "Set start
-  after a break and a second mutant draw" give each and why). Both bars are met
-  in both draws.
-- The bench's twelve runs take 26 to 36 s against the 40 s declared, depending
-  on the load, and could not be shortened without dropping stimulus, so both
-  sign-off configurations set `patience = 2` (run record "Bench run time").
-- The clock's mean insertion is 1.94 ns at the slow corner. Trees with
-  inverters were up to 0.27 ns shorter but had more skew and less read margin,
-  so the buffer tree stays (run record "Clock tree insertion").
+- Setup slack fell from +0.808 to +0.415 ns. The worst path is in the
+  correlator's multiplier, whose logic did not change; the placement of the
+  smaller netlist spread it differently and left two weak buffers on its first
+  nets. No repair was tried, since no target asks for more.
+- The starting utilization is 53.0%, because the outline stays the one frozen
+  at 60% from release 1.0's netlist. The 60% start is met by the four-lane
+  derivation.
+- No four-lane layout has been made. In the derived outline the north band
+  keeps only 21 um below the response macros, so the north logic would sit
+  beside them rather than below, as it does at two lanes.
+- Rev B's gates sit beside the write-back registers, not in the strip
+  reserved at each store's pin edge.
+- Five mutants of the draw survive. Two are in the changed cache and window,
+  where the locked bench can't take a better test, and stand in `tb/pending`
+  with their reasons. Three (the correlator's `chip_time`, and
+  `product_last` without reset in each lane's MACs) are in unchanged modules
+  and were survivors before (run records "Mutants and the bench runs that
+  catch them" and "Set start after a break and a second mutant draw"). Both
+  bars are met. The second draw of release 1.0 was not run again.
+- The bench's twelve runs take about 28 to 36 s against the 40 s declared, so
+  both sign-off configurations keep `patience = 2` (run record "Bench run
+  time").
 - `scan_en` and `test_mode` have no buffer at their pins. `scan_en` drives the
   root of its buffer tree directly (0.47 pF at the typical corner).
 - Not checked at all: crosstalk, dynamic drop, current density of signal
   wires, and metal density (the block has no metal fill, which is left to the
   chip).
-- Lane size came out at about 28,700 instances against the plan's 17,000, so
-  the block is built with two lanes (run record "First synthesis and the choice
-  of LANES"). Four carrier-sectors are served, not eight, and the timeslot
-  figure is the correlator's own busy time per carrier-sector (CORR_MAX).
+- Lane size is about 26,600 instances against the plan's 17,000, and the block
+  is built with two lanes. Four carrier-sectors are served, not eight, and the
+  timeslot figure is the correlator's own busy time per carrier-sector
+  (CORR_MAX). The four-lane block is a later job.
 
 ## RTL freeze
 
-The RTL was frozen at commit 5a7a0a3, with the outline 2686.08 x 1697.22 um.
-No report of the runs since then called for an RTL change. A later RTL change
-needs a reason from a report, a review or a failing test, and the change order
-lives in `eco/` as a patch.
+The RTL was first frozen at commit 5a7a0a3, with the outline 2686.08 x
+1697.22 um. It was changed once since, for the lane area recovery (commit
+d5813e9), because at release 1.0's lane area four lanes did not fit the chip's
+7 mm2. It is frozen again at that commit: the four-lane derivation meets its
+6.9 mm2, the unchanged bench and both sign-offs pass, and a review of the
+changed specification found no wrong result. A later RTL change needs a reason
+from a report, a review or a failing test, and the change order lives in
+`eco/` as a patch.
 
 ## Using the repository
 
@@ -106,7 +144,7 @@ command, which is the project's sign-off and is not part of the repository.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: lint, model checks, sign-off's RTL, bench, coverage and mutant checks, the LANES = 3 and 4 test, the full flow through detailed routing with its checks, equivalence of the routed netlist, early sign-off, floorplan, scan and reset checks, the strict antenna check on a layout without its diode, the current-density check on bad inputs, the lane area and outline scripts on bad netlists, rev B's ECO and equivalence |
+| `make ci` | the test command: lint, model checks, sign-off's RTL, bench, coverage and mutant checks, the LANES = 3 and 4 test, the full flow through detailed routing with its checks, equivalence of the routed netlist, early sign-off, floorplan, scan and reset checks, the strict antenna check on the nets of one antenna diode with and without it, the current-density check on bad inputs, the lane area and outline scripts on bad netlists, rev B's ECO and equivalence |
 | `make flow finish gds` | the base revision from RTL to GDS under `build/jd_solver/` |
 | `make revb` | rev B: patched RTL, synthesis, ECO on the routed database, GDS |
 | `make handoff`, `make handoff-revb` | hand-off views of the base revision and of rev B, each in its level's `handoff/` folder: GDS, LEF, Liberty per corner, SPEF, SDC and netlist |
@@ -118,7 +156,7 @@ command, which is the project's sign-off and is not part of the repository.
 | `make clock-skew`, `make worst-paths`, `make utilization` | clock insertion and skew, the worst path of each group, utilization as specified |
 | `make current-density` | the supply grid's segment currents from each level's last sign-off run, against the kit's DC limits |
 | `make lane-area` | cells, flops and area of each module of lane 0, every flop counted as its scan twin, from a synthesis that keeps the lane modules apart (`build/lane_area/lane_area.txt`) |
-| `make outline-lanes4`, `make outline-lanes2` | the release synthesis at four or two lanes in a folder of its own, and the outline, lane areas and lane band that the floorplan derives from it (`build/jd_solver_lanes4/outline.txt`) |
+| `make outline-lanes4`, `make outline-lanes2` | the release synthesis at four or two lanes in a folder of its own, and the outline, lane areas and lane band that the specification's derivation gives for it (`build/jd_solver_lanes4/outline.txt`) |
 
 `build/` is a link to a cache folder on the machine where the work is done; a
 fresh checkout makes it as a plain folder.
