@@ -6,8 +6,13 @@
 // the lanes' results leave through the output unit. The register port runs on
 // clk_reg and reaches the core only through its two handshakes.
 
+// The four-lane levels set JD_LANES in their design files.
+`ifndef JD_LANES
+`define JD_LANES 2
+`endif
+
 module jd_solver #(
-  parameter int LANES = 2
+  parameter int LANES = `JD_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,
