@@ -14,6 +14,9 @@ import jd_model as jd
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
+
+# The bench's cases at four lanes, in a folder of their own; the bench picks it from JD_LANES.
+FOUR = "four_lanes/"
 GENERATOR = "model/gen_cases.py"
 
 SNR_DB = 3.0
@@ -57,11 +60,22 @@ def case_workload():
     return 2, LOADING, 0xFFFF, link_order(sectors), text
 
 
-def case_short():
+def case_workload_four():
+    rng = np.random.default_rng(111)
+    sectors = [(c, data) for data, c in zip(bursts(rng, 24), list(range(8)) * 3)]
+    text = ("One subframe at LANES = 4: three timeslots of carrier-sectors 0 to 7, a new channel\n"
+            "for every carrier-sector and timeslot, four different loading entries, all codes active.\n"
+            "The link order runs on across the timeslots, so the first field 1 of a timeslot belongs\n"
+            "to carrier-sector 7 of the timeslot before.\n")
+    return 4, LOADING, 0xFFFF, link_order(sectors), text
+
+
+def case_short(lanes=2, pair=(0, 1)):
     rng = np.random.default_rng(102)
-    sectors = list(zip((0, 1), bursts(rng, 2)))
-    text = "Carrier-sectors 0 and 1 of one timeslot at LANES = 2, in the complete link order.\n"
-    return 2, LOADING, 0xFFFF, link_order(sectors), text
+    sectors = list(zip(pair, bursts(rng, 2)))
+    text = (f"Carrier-sectors {pair[0]} and {pair[1]} of one timeslot at LANES = {lanes}, in the complete\n"
+            "link order.\n")
+    return lanes, LOADING, 0xFFFF, link_order(sectors), text
 
 
 def full_scale_sector(rng):
@@ -73,7 +87,7 @@ def full_scale_sector(rng):
     return {"responses": responses, "fields": fields}
 
 
-def case_zero_code():
+def case_zero_code(lanes=2):
     rng = np.random.default_rng(103)
     quiet = bursts(rng, 1)[0]
     quiet["responses"][:, 5] = 0
@@ -92,20 +106,24 @@ def case_zero_code():
                     for value in jd.unpack_pair(half) if value in (2047, -2048))
     assert saturated > 100 and stats["d_saturated"] > 20, (saturated, stats)
 
-    text = ("LANES = 2, loading table all zero. Carrier-sector 0 is a normal burst except that code 5\n"
+    text = (f"LANES = {lanes}, loading table all zero. Carrier-sector 0 is a normal burst except that code 5\n"
             "has zero responses on every antenna (its denominator is 0, so its iterates are 0 although\n"
             "its field values are not). Carrier-sector 1 is full scale: codes 0 to 11 carry +-2047 on\n"
             "every chip of every antenna and codes 12 to 15 one sample of 2047 on antenna 0, with field\n"
             f"values of 2047 and -2048. {saturated} of its 752 stored coefficient components and\n"
             f"{stats['d_saturated']} of the 1408 final iterate components of its two fields saturate.\n")
-    return 2, [0] * 4, 0xFFFF, link_order([(0, quiet), (1, loud)]), text
+    return lanes, [0] * 4, 0xFFFF, link_order([(0, quiet), (1, loud)]), text
 
 
-def case_mask():
+def case_mask(lanes=2, sector=0):
     rng = np.random.default_rng(104)
-    text = ("One carrier-sector at LANES = 2 with mask 0xF0F5, so codes 1, 3 and 8 to 11 are flagged.\n"
-            "expect_revb.hex holds the change order's output, in which those codes' iterates are 0.\n")
-    return 2, LOADING, 0xF0F5, link_order([(0, bursts(rng, 1)[0])]), text
+    text = (f"Carrier-sector {sector} at LANES = {lanes} with mask 0xF0F5, so codes 1, 3 and 8 to 11 are\n"
+            "flagged. expect_revb.hex holds the change order's output, in which those codes' iterates\n"
+            "are 0.\n")
+    if (lanes, sector) == (2, 0):
+        text = ("One carrier-sector at LANES = 2 with mask 0xF0F5, so codes 1, 3 and 8 to 11 are flagged.\n"
+                "expect_revb.hex holds the change order's output, in which those codes' iterates are 0.\n")
+    return lanes, LOADING, 0xF0F5, link_order([(sector, bursts(rng, 1)[0])]), text
 
 
 def case_lanes(lanes, seed):
@@ -132,31 +150,34 @@ def case_lanes(lanes, seed):
     return lanes, LOADING, 0xFFFF, beats, text
 
 
-def case_malformed():
+def case_malformed(lanes=2):
     rng = np.random.default_rng(107)
-    data = dict(zip((0, 1, 2, 3), bursts(rng, 4)))
+    # carrier-sectors in the roles of 0 to 3: the third shares lane 0 with the first, the
+    # fourth lane 1 with the second
+    a, b, c, d = 0, 1, lanes, lanes + 1
+    data = dict(zip((a, b, c, d), bursts(rng, 4)))
 
-    def field(c, f):
-        return jd.encode_field_record(c, f, data[c]["fields"][f]["y"])
+    def field(s, f):
+        return jd.encode_field_record(s, f, data[s]["fields"][f]["y"])
 
-    # carrier-sector 1 antenna 3 is cut after 100 payload beats by a header of unknown kind
-    cut = jd.encode_response_record(1, 3, data[1]["responses"][3])[:101]
+    # carrier-sector b antenna 3 is cut after 100 payload beats by a header of unknown kind
+    cut = jd.encode_response_record(b, 3, data[b]["responses"][3])[:101]
     unknown = [(1, jd.header(0xA, 1))] + [(0, int(v)) for v in rng.integers(0, 2 ** 48, 20)]
-    beats = sector_beats(0, data[0]["responses"]) + field(0, 0)
-    beats += sector_beats(1, data[1]["responses"])[:3 * (1 + jd.RESPONSE_BEATS)] + cut + unknown
-    beats += sector_beats(1, data[1]["responses"])[4 * (1 + jd.RESPONSE_BEATS):] + field(1, 0)
-    beats += sector_beats(2, data[2]["responses"]) + field(2, 0) + field(1, 1)
-    beats += sector_beats(3, data[3]["responses"]) + field(3, 0) + field(2, 1) + field(3, 1)
+    beats = sector_beats(a, data[a]["responses"]) + field(a, 0)
+    beats += sector_beats(b, data[b]["responses"])[:3 * (1 + jd.RESPONSE_BEATS)] + cut + unknown
+    beats += sector_beats(b, data[b]["responses"])[4 * (1 + jd.RESPONSE_BEATS):] + field(b, 0)
+    beats += sector_beats(c, data[c]["responses"]) + field(c, 0) + field(b, 1)
+    beats += sector_beats(d, data[d]["responses"]) + field(d, 0) + field(c, 1) + field(d, 1)
 
-    text = ("LANES = 2. Carrier-sector 0 sends its responses and field 0 but never field 1.\n"
-            "Carrier-sector 1 sends antennas 0 to 2, then antenna 3 is cut after 100 payload beats by\n"
+    text = (f"LANES = {lanes}. Carrier-sector {a} sends its responses and field 0 but never field 1.\n"
+            f"Carrier-sector {b} sends antennas 0 to 2, then antenna 3 is cut after 100 payload beats by\n"
             "a header of kind 0xA with 20 payload beats; antennas 4 to 7 and both fields of\n"
-            "carrier-sector 1 follow and are dropped. Carrier-sectors 2 and 3 are complete. The first\n"
-            "response of carrier-sector 2 finds lane 0 still waiting for field 1 of carrier-sector 0,\n"
-            "which is counted as lost. Drops: the cut record, the unknown record, antennas 4 to 7 and\n"
-            "the two fields of carrier-sector 1 (8). Output: field 0 of carrier-sector 0 and both\n"
-            "fields of carrier-sectors 2 and 3.\n")
-    return 2, LOADING, 0xFFFF, beats, text
+            f"carrier-sector {b} follow and are dropped. Carrier-sectors {c} and {d} are complete. The first\n"
+            f"response of carrier-sector {c} finds lane 0 still waiting for field 1 of carrier-sector {a},\n"
+            f"which is counted as lost. Drops: the cut record, the unknown record, antennas 4 to 7 and\n"
+            f"the two fields of carrier-sector {b} (8). Output: field 0 of carrier-sector {a} and both\n"
+            f"fields of carrier-sectors {c} and {d}.\n")
+    return lanes, LOADING, 0xFFFF, beats, text
 
 
 CASES = {
@@ -168,9 +189,15 @@ CASES = {
     "lanes3": lambda: case_lanes(3, 106),
     "lanes4": lambda: case_lanes(4, 108),
     "malformed": case_malformed,
+    FOUR + "workload": case_workload_four,
+    FOUR + "short": lambda: case_short(4, (2, 3)),
+    FOUR + "zero_code": lambda: case_zero_code(4),
+    FOUR + "mask": lambda: case_mask(4, 7),
+    FOUR + "malformed": lambda: case_malformed(4),
 }
 
-EXPECTED_COUNTS = {"lanes2": (12, 0), "lanes3": (12, 0), "lanes4": (12, 0), "malformed": (8, 1)}
+EXPECTED_COUNTS = {"lanes2": (12, 0), "lanes3": (12, 0), "lanes4": (12, 0), "malformed": (8, 1),
+                   FOUR + "malformed": (8, 1)}
 
 
 # files
@@ -209,7 +236,7 @@ def main():
         for name in args.cases:
             folder = write_case(CASES_DIR / name, name)
             size = sum(path.stat().st_size for path in folder.iterdir())
-            print(f"{name:10s} {size:9d} bytes")
+            print(f"{name:21s} {size:9d} bytes")
         return 0
 
     failed = 0

@@ -349,6 +349,7 @@ module jd_solver_tb;
     jd_case data = load_case("workload");
     bit [31:0] corr_max, field_max;
     longint subframe;
+    int served;
     watchdog_cycles = 900_000;
     out.ready_mode = READY_ALWAYS;
     link.idle_percent = 0;
@@ -361,16 +362,51 @@ module jd_solver_tb;
     regs.read(ADDR_CORR_MAX, corr_max);
     regs.read(ADDR_FIELD_MAX, field_max);
     subframe = out.last_cycle - link.first_cycle + 1;
+    served = served_sectors(data, corr_max, field_max);
     $display("FIGURE subframe_cycles %0d", subframe);
     $display("FIGURE timeslot_cycles %0d", corr_max);
     $display("FIGURE field_cycles %0d", field_max);
+    // The two-lane levels' record has no such figure, so their output stays as it was.
+    if (BENCH_LANES != 2) $display("FIGURE carrier_sectors %0d", served);
+    $display("%0d carrier-sectors served within every rate", served);
     if (corr_max == 0 || corr_max > CORR_BUDGET)
       bench_fail($sformatf("CORR_MAX %0d is outside 1 to %0d", corr_max, CORR_BUDGET));
     if (field_max == 0 || field_max > FIELD_BUDGET)
       bench_fail($sformatf("FIELD_MAX %0d is outside 1 to %0d", field_max, FIELD_BUDGET));
     if (subframe > SUBFRAME_BUDGET)
       bench_fail($sformatf("subframe took %0d cycles, over %0d", subframe, SUBFRAME_BUDGET));
+    if (served < 2 * lanes)
+      bench_fail($sformatf("%0d carrier-sectors served within every rate, fewer than the %0d of LANES = %0d",
+                           served, 2 * lanes, lanes));
   endtask
+
+  // Carrier-sectors that the workload run served within every rate: each of
+  // their timeslots was solved and its two fields left the block whole within
+  // one subframe of the first link beat, and no timeslot's correlation and no
+  // field took longer than its budget. A run over a budget serves none.
+  function automatic int served_sectors(jd_case data, bit [31:0] corr_max, bit [31:0] field_max);
+    int sent [16];
+    int solved [16];
+    bit late [16];
+    int served = 0;
+    foreach (sent[c]) begin
+      sent[c] = 0;
+      solved[c] = 0;
+      late[c] = 0;
+    end
+    for (int i = 0; i < data.expected.size(); i += RECORDS_PER_FIELD) sent[data.expected[i][46:43]]++;
+    foreach (out.finished[i]) begin
+      expected_field entry = out.finished[i];
+      int c = entry.records[0][0][46:43];
+      if (entry.case_name != data.name) continue;
+      solved[c]++;
+      if (entry.last_cycle - link.first_cycle + 1 > SUBFRAME_BUDGET) late[c] = 1;
+    end
+    if (corr_max == 0 || corr_max > CORR_BUDGET || field_max == 0 || field_max > FIELD_BUDGET) return 0;
+    foreach (sent[c])
+      if (sent[c] > 0 && solved[c] == sent[c] && !late[c]) served++;
+    return served;
+  endfunction
 
   task automatic test_backpressure();
     jd_case data = load_case("short");
@@ -1023,10 +1059,12 @@ module jd_solver_tb;
   // The testbench's own arithmetic against every whole timeslot of the
   // cases, and against the change order's expect_revb.hex where there is one
   task automatic test_arithmetic();
-    string names [7] = '{"short", "zero_code", "mask", "workload", "lanes2", "lanes3", "lanes4"};
+    string names [$] = '{"short", "zero_code", "mask", "workload", "lanes2", "lanes3", "lanes4"};
+    // At four lanes, the four-lane cases and the LANES test's case at four
+    if (BENCH_LANES == 4) names = '{"short", "zero_code", "mask", "workload", "lanes4"};
     foreach (names[i]) begin
       jd_case data = new(names[i]);
-      string revb_path = {"tests/cases/", names[i], "/expect_revb.hex"};
+      string revb_path = {case_folder(names[i]), "expect_revb.hex"};
       bit [51:0] revb [$];
       jd_slot slot [$];
       bit [47:0] field [$];
@@ -1070,7 +1108,11 @@ module jd_solver_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    if (BENCH_LANES != 2 && BENCH_LANES != 4)
+      bench_fail($sformatf("the bench has cases for LANES = 2 and 4, not %0d", BENCH_LANES));
     lanes = case_lanes("workload");
+    if (lanes != BENCH_LANES)
+      bench_fail($sformatf("the workload case is for LANES = %0d, the bench for %0d", lanes, BENCH_LANES));
     regs.trace = $test$plusargs("trace_registers");
     $display("test %s, seed %0d", test, seed);
     case (test)

@@ -12,6 +12,14 @@ package jd_tb_pkg;
   localparam bit [15:0] ADDR_CORR_MAX  = 16'h0030;
   localparam bit [15:0] ADDR_FIELD_MAX = 16'h0034;
 
+  // The bench's lane count, from the define that the level's design file passes to the RTL
+  // and the bench alike (2 when unset, as in the RTL)
+`ifdef JD_LANES
+  localparam int BENCH_LANES = `JD_LANES;
+`else
+  localparam int BENCH_LANES = 2;
+`endif
+
   localparam bit [31:0] ID_BASE    = 32'h4A44_0000;
   localparam bit [15:0] MASK_RESET = 16'hFFFF;
 
@@ -80,6 +88,15 @@ package jd_tb_pkg;
     if (addr == ADDR_MASK) cfg.mask = data[15:0];
   endfunction
 
+  // Folder of a case. The bench's cases at two lanes are in tests/cases and those at four in
+  // tests/cases/four_lanes, under the same names; the cases lanes2 to lanes4 of the LANES test
+  // stay in tests/cases at any lane count.
+  function automatic string case_folder(string name);
+    bit lane_test = name.len() == 6 && name.substr(0, 4) == "lanes";
+    if (BENCH_LANES == 4 && !lane_test) return {"tests/cases/four_lanes/", name, "/"};
+    return {"tests/cases/", name, "/"};
+  endfunction
+
   // one test case from tests/cases
   class jd_case;
     string     name;
@@ -91,7 +108,7 @@ package jd_tb_pkg;
     config_t   cfg;
 
     function new(string name);
-      string dir = {"tests/cases/", name, "/"};
+      string dir = case_folder(name);
       bit [51:0] line [$];
       this.name = name;
 
@@ -211,8 +228,8 @@ package jd_tb_pkg;
 
   function automatic int case_lanes(string name);
     bit [51:0] line [$];
-    jd_case::read_hex({"tests/cases/", name, "/meta.hex"}, line);
-    if (line.size() < 6) bench_fail($sformatf("tests/cases/%s/meta.hex is too short", name));
+    jd_case::read_hex({case_folder(name), "meta.hex"}, line);
+    if (line.size() < 6) bench_fail($sformatf("%smeta.hex is too short", case_folder(name)));
     return int'(line[5]);
   endfunction
 
