@@ -6,10 +6,20 @@ include tools/tools.mk
 # Every stage is redone only when the content of its inputs changes: each has a stamp with the
 # digest of its inputs and settings, which is rewritten only when that digest changes.
 
+# A level is one revision of the block at one lane count: jd_solver and jd_solver_revb at two lanes,
+# jd_solver_lanes4 and jd_solver_lanes4_revb at four. The cell is jd_solver at every level.
 DESIGN := jd_solver
+LEVEL ?= jd_solver
+LEVELS := jd_solver jd_solver_lanes4
+ifeq ($(LEVEL),jd_solver_lanes4)
+LANES ?= 4
+else
 LANES ?= 2
+endif
+# Folders of the CI checks and early sign-off runs carry the level's suffix (none at two lanes).
+TAG := $(patsubst $(DESIGN)%,%,$(LEVEL))
 RTL_DIR ?= rtl
-RESULTS ?= build/$(DESIGN)
+RESULTS ?= build/$(LEVEL)
 LOGS := $(RESULTS)/logs
 SDC_FILE ?= constraints/func.sdc
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -27,7 +37,7 @@ cts: $(RESULTS)/4_1_cts.odb
 route: $(RESULTS)/5_2_route.odb
 finish: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
-picture: $(RESULTS)/$(DESIGN).jpg
+picture: $(RESULTS)/$(LEVEL).jpg
 flow: route
 
 $(RESULTS) $(LOGS):
@@ -93,20 +103,20 @@ $(RESULTS)/6_final.gds: $(RESULTS)/gds.stamp | $(LOGS)
 # The picture shows the placed design, where the cells can still be seen under the wiring.
 $(RESULTS)/picture.stamp: $(RESULTS)/3_3_place.odb FORCE
 	$(call stamp,picture,$(RESULTS)/3_3_place.def flow/picture.tcl)
-$(RESULTS)/$(DESIGN).jpg: $(RESULTS)/picture.stamp | $(LOGS)
+$(RESULTS)/$(LEVEL).jpg: $(RESULTS)/picture.stamp | $(LOGS)
 	PICTURE_DEF=$(RESULTS)/3_3_place.def PICTURE_FILE=$@ $(PICTURE) > $(LOGS)/picture.log 2>&1
 
 # Floorplan and scan targets of the placed design
 PYTHON ?= python3
 check-floorplan: $(RESULTS)/3_3_place.odb
 	$(PYTHON) flow/check_floorplan.py --def $(RESULTS)/3_3_place.def --floorplan-def $(RESULTS)/2_3_pdn.def \
-		--settings flow/settings.tcl
+		--settings flow/settings.tcl --lanes $(LANES)
 
 # The check must reject a placement that breaks the targets, each for its own reason.
 BAD_ITEMS := starting_utilization outline macro_orientation halos spine writeback_room corridor pin_sides scan_swap scan_chains
 check-floorplan-bad: | $(RESULTS)
 	@$(PYTHON) flow/check_floorplan.py --def tests/cases/bad_floorplan.def --floorplan-def tests/cases/bad_floorplan.def \
-		--settings flow/settings.tcl \
+		--settings flow/settings.tcl --lanes 2 \
 		> $(RESULTS)/bad_floorplan.txt; test $$? -eq 1 || { cat $(RESULTS)/bad_floorplan.txt; exit 1; }
 	@for item in $(BAD_ITEMS); do \
 		grep -q "^FAIL $$item:" $(RESULTS)/bad_floorplan.txt || { echo "not detected: $$item"; exit 1; }; \
@@ -117,7 +127,7 @@ check-floorplan-bad: | $(RESULTS)
 # outline changes. Rev B keeps the base revision's grid, and its configuration gets the same points.
 .PHONY: power-sources
 power-sources: $(RESULTS)/2_3_pdn.odb
-	for toml in signoff/$(DESIGN).toml signoff/$(DESIGN)_revb.toml; do \
+	for toml in signoff/$(LEVEL).toml signoff/$(LEVEL)_revb.toml; do \
 		$(PYTHON) flow/power_sources.py --def $(RESULTS)/2_3_pdn.def --source "the power grid's DEF, 2_3_pdn.def" \
 			--toml $$toml || exit 1; \
 	done
@@ -158,11 +168,11 @@ $(2)/handoff/$(1)_%.sdc: $(2)/6_final.odb $(2)/handoff/$(1)_slow.spef constraint
 endef
 
 .PHONY: handoff pin-table
-handoff: $(call handoff_views,$(DESIGN),$(RESULTS))
-$(eval $(call handoff_rules,$(DESIGN),$(RESULTS)))
+handoff: $(call handoff_views,$(LEVEL),$(RESULTS))
+$(eval $(call handoff_rules,$(LEVEL),$(RESULTS)))
 
 # The pin table of the integration notes, from the hand-off LEF
-pin-table: $(RESULTS)/handoff/$(DESIGN).lef
+pin-table: $(RESULTS)/handoff/$(LEVEL).lef
 	$(PYTHON) flow/pin_table.py $< > $(RESULTS)/pin_table.rst
 	@cat $(RESULTS)/pin_table.rst
 
@@ -235,8 +245,8 @@ lane-area-bad:
 # sign-off run. Each session times one mode at one corner. The layout is taken as it stands and never
 # rebuilt here, so a missing database fails the target.
 WORST_PATHS := $(RESULTS)/worst_paths
-WORST_PATHS_SIGNOFF ?= build/signoff/$(DESIGN)
-WORST_PATHS_SIGNOFF_REVB ?= build/signoff/$(DESIGN)_revb
+WORST_PATHS_SIGNOFF ?= build/signoff/$(LEVEL)
+WORST_PATHS_SIGNOFF_REVB ?= build/signoff/$(LEVEL)_revb
 WORST_PATHS_CORNERS := slow typical fast
 WORST_PATHS_REVB_CORNERS := slow fast
 WORST_PATHS_THREADS ?= 2
@@ -291,8 +301,8 @@ worst-paths-bad:
 # build/revb, resynthesized for sign-off's equivalence reference, and the change itself is a script
 # on the base revision's final database.
 REVB := build/revb
-REVB_RESULTS := build/$(DESIGN)_revb
-ECO_BASE ?= build/$(DESIGN)
+REVB_RESULTS := build/$(LEVEL)_revb
+ECO_BASE ?= build/$(LEVEL)
 REVB_PATCHES := eco/revb_rtl.patch eco/revb_tb.patch
 
 .PHONY: revb-rtl revb-synth revb revb-equiv handoff-revb
@@ -338,8 +348,8 @@ $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/gds.stamp
 	@test -s $@ || { grep -v '^Warning' $(LOGS)/6_gds.log | tail -5; exit 1; }
 
 # Rev B's views come from the ECO's database as it stands, which make revb brings up to date.
-handoff-revb: $(call handoff_views,$(DESIGN)_revb,$(REVB_RESULTS))
-$(eval $(call handoff_rules,$(DESIGN)_revb,$(REVB_RESULTS)))
+handoff-revb: $(call handoff_views,$(LEVEL)_revb,$(REVB_RESULTS))
+$(eval $(call handoff_rules,$(LEVEL)_revb,$(REVB_RESULTS)))
 endif
 
 # Equivalence of rev B's final netlist with the patched RTL, in the same job as the base revision's
@@ -410,19 +420,19 @@ endef
 
 signoff-ci:
 	@mkdir -p build
-	@signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF_ONLY) --out build/signoff_ci > build/signoff_ci.log 2>&1; \
-	$(call verdict,build/signoff_ci.log)
+	@signoff run signoff/$(LEVEL).toml --only $(CI_SIGNOFF_ONLY) --out build/signoff_ci$(TAG) > build/signoff_ci$(TAG).log 2>&1; \
+	$(call verdict,build/signoff_ci$(TAG).log)
 
 ci-early: $(RESULTS)/3_3_place.odb
-	@signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place.def --out build/signoff_early \
-		> build/signoff_early.log 2>&1; \
-	$(call verdict,build/signoff_early.log)
+	@signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_3_place.def --out build/signoff_early$(TAG) \
+		> build/signoff_early$(TAG).log 2>&1; \
+	$(call verdict,build/signoff_early$(TAG).log)
 
 # Rev B's constraints on its routed database, which revb-equiv has just built
 ci-early-revb:
-	@signoff run signoff/$(DESIGN)_revb.toml --early $(REVB_RESULTS)/6_final.def --out build/signoff_early_revb \
-		> build/signoff_early_revb.log 2>&1; \
-	$(call verdict,build/signoff_early_revb.log)
+	@signoff run signoff/$(LEVEL)_revb.toml --early $(REVB_RESULTS)/6_final.def --out build/signoff_early$(TAG)_revb \
+		> build/signoff_early$(TAG)_revb.log 2>&1; \
+	$(call verdict,build/signoff_early$(TAG)_revb.log)
 
 # LANES beyond the built two, on the RTL
 CI_LANES := build/ci_lanes
@@ -442,7 +452,7 @@ lanes-test:
 # Routed design
 # Constraints, endpoints, macros, supplies, wires and slack of the final database in each mode, with
 # the router's DRC report; signoff/pending may list slack and DRC misses.
-CI_FLOW := build/ci_flow
+CI_FLOW := build/ci_flow$(TAG)
 ci-flow: $(FINAL).odb
 	rm -rf $(CI_FLOW) && mkdir -p $(CI_FLOW)
 	for mode in $(MODES); do \
@@ -450,12 +460,12 @@ ci-flow: $(FINAL).odb
 			$(call LAYOUT_CHECK,$(CI_FLOW)/$$mode.log,flow/check_routed.tcl); \
 	done
 	@$(PYTHON) flow/check_routed.py --checks $(CI_FLOW) --modes $(MODES) --drc $(RESULTS)/5_2_route_drc.rpt \
-		--pending signoff/pending --design $(DESIGN) > $(CI_FLOW)/verdict.txt; \
+		--pending signoff/pending --design $(LEVEL) > $(CI_FLOW)/verdict.txt; \
 	status=$$?; cat $(CI_FLOW)/verdict.txt; exit $$status
 
 # The check must reject a broken copy of the final database and a broken SDC, each for its own
 # reason, and a missing or unreadable report.
-CI_FLOW_BAD := build/ci_flow_bad
+CI_FLOW_BAD := build/ci_flow_bad$(TAG)
 FLOW_BAD_ITEMS := sdc constrained extraction slack placement macros supply unrouted drc reports
 check-flow-bad: $(FINAL).odb
 	rm -rf $(CI_FLOW_BAD) && mkdir -p $(CI_FLOW_BAD)
@@ -466,7 +476,7 @@ check-flow-bad: $(FINAL).odb
 		$(call LAYOUT_CHECK,$(CI_FLOW_BAD)/bad.log,flow/check_routed.tcl)
 	echo "not a marker" >> $(CI_FLOW_BAD)/5_2_route_drc.rpt
 	@$(PYTHON) flow/check_routed.py --checks $(CI_FLOW_BAD) --modes func bad absent \
-		--drc $(CI_FLOW_BAD)/5_2_route_drc.rpt --pending signoff/pending --design $(DESIGN) \
+		--drc $(CI_FLOW_BAD)/5_2_route_drc.rpt --pending signoff/pending --design $(LEVEL) \
 		> $(CI_FLOW_BAD)/verdict.txt; test $$? -eq 1 || { cat $(CI_FLOW_BAD)/verdict.txt; exit 1; }
 	@for item in $(FLOW_BAD_ITEMS); do \
 		grep -q "^FAIL $$item:" $(CI_FLOW_BAD)/verdict.txt || { cat $(CI_FLOW_BAD)/verdict.txt; echo "not detected: $$item"; exit 1; }; \
@@ -474,7 +484,7 @@ check-flow-bad: $(FINAL).odb
 	@echo "broken layout and constraints rejected for: $(FLOW_BAD_ITEMS)"
 
 # Equivalence of the final netlist with the RTL
-CI_EQUIV := build/ci_equiv
+CI_EQUIV := build/ci_equiv$(TAG)
 EQUIV_LIBERTY := $(CELL_LIBERTY) $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 ci-equiv: $(FINAL).odb
 	rm -rf $(CI_EQUIV) && mkdir -p $(CI_EQUIV)/in
@@ -486,7 +496,7 @@ ci-equiv: $(FINAL).odb
 	echo "equivalence: exit $$status after $$(($$(date +%s) - start)) s"; exit $$status
 
 # Scan shift through every chain of the final netlist, which must fail on a copy with one chain cut
-CI_SCAN := build/ci_scan
+CI_SCAN := build/ci_scan$(TAG)
 SCAN_SOURCES = tests/jd_scan_tb.sv $(CELL_MODELS) $(SRAM_MODELS) -I$(CI_SCAN)
 scan-sim: $(FINAL).odb
 	rm -rf $(CI_SCAN) && mkdir -p $(CI_SCAN)
@@ -501,7 +511,7 @@ scan-sim: $(FINAL).odb
 	@grep -m 1 'SCAN FAIL' $(CI_SCAN)/cut.log && echo "cut chain caught"
 
 # Control outputs known after reset, from X, which must fail on a copy with dm_valid's reset removed
-CI_RESET := build/ci_reset
+CI_RESET := build/ci_reset$(TAG)
 RESET_SOURCES = $(CELL_MODELS) $(SRAM_MODELS)
 reset-x: $(FINAL).odb
 	rm -rf $(CI_RESET) && mkdir -p $(CI_RESET)
@@ -525,7 +535,7 @@ ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/ant
 ANTENNA_THREADS := 4
 ANTENNA_CHECK = $(PYTHON) flow/check_antennas.py --kit-deck $(ANTENNA_DECK) --klayout $(KLAYOUT) \
 	--threads $(ANTENNA_THREADS) --top $(DESIGN)
-ANTENNA_BAD := build/antenna_bad
+ANTENNA_BAD := build/antenna_bad$(TAG)
 
 .PHONY: antenna-strict antenna-strict-bad
 antenna-strict:
@@ -562,7 +572,7 @@ CURRENT_CASES := tests/cases/current_density
 .PHONY: current-density current-density-bad
 current-density:
 	@failed=; \
-	for level in $(DESIGN) $(DESIGN)_revb; do \
+	for level in $(LEVEL) $(LEVEL)_revb; do \
 		$(CURRENT_CHECK) --def build/$$level/6_final.def --currents VDD=build/signoff/$$level/ir/VDD.current.csv \
 			--currents VSS=build/signoff/$$level/ir/VSS.current.csv > build/$$level/current_density.txt 2>&1 \
 			|| failed="$$failed $$level"; \
@@ -585,21 +595,21 @@ current-density-bad: | $(RESULTS)
 # The kit's extra DRC rules
 # Sign-off leaves them out (see the configurations), so they run here on the final GDS of both levels,
 # each from a copy of its configuration with the extra rules on, side by side on three cores each.
-DRC_EXTRA := build/drc_extra
+DRC_EXTRA := build/drc_extra$(TAG)
 .PHONY: drc-extra
 drc-extra:
 	rm -rf $(DRC_EXTRA) && mkdir -p $(DRC_EXTRA)
-	for level in $(DESIGN) $(DESIGN)_revb; do \
+	for level in $(LEVEL) $(LEVEL)_revb; do \
 		sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$$level.toml > $(DRC_EXTRA)/$$level.toml; \
 		grep -q '^extra_rules = true$$' $(DRC_EXTRA)/$$level.toml || exit 1; \
 	done
-	@signoff run $(DRC_EXTRA)/$(DESIGN).toml --only drc -j 3 --out $(DRC_EXTRA)/$(DESIGN) \
-		> $(DRC_EXTRA)/$(DESIGN).log 2>&1 & base=$$!; \
-	signoff run $(DRC_EXTRA)/$(DESIGN)_revb.toml --only drc -j 3 --out $(DRC_EXTRA)/$(DESIGN)_revb \
-		> $(DRC_EXTRA)/$(DESIGN)_revb.log 2>&1; \
+	@signoff run $(DRC_EXTRA)/$(LEVEL).toml --only drc -j 3 --out $(DRC_EXTRA)/$(LEVEL) \
+		> $(DRC_EXTRA)/$(LEVEL).log 2>&1 & base=$$!; \
+	signoff run $(DRC_EXTRA)/$(LEVEL)_revb.toml --only drc -j 3 --out $(DRC_EXTRA)/$(LEVEL)_revb \
+		> $(DRC_EXTRA)/$(LEVEL)_revb.log 2>&1; \
 	wait $$base; \
-	grep -h '^PASS  drc\|^FAIL\|^SIGNOFF' $(DRC_EXTRA)/$(DESIGN).log $(DRC_EXTRA)/$(DESIGN)_revb.log; \
-	grep -q '^PASS  drc ' $(DRC_EXTRA)/$(DESIGN).log && grep -q '^PASS  drc ' $(DRC_EXTRA)/$(DESIGN)_revb.log
+	grep -h '^PASS  drc\|^FAIL\|^SIGNOFF' $(DRC_EXTRA)/$(LEVEL).log $(DRC_EXTRA)/$(LEVEL)_revb.log; \
+	grep -q '^PASS  drc ' $(DRC_EXTRA)/$(LEVEL).log && grep -q '^PASS  drc ' $(DRC_EXTRA)/$(LEVEL)_revb.log
 
 # Sign-off
 # Every level is rebuilt to GDS and its hand-off views, rev B's ECO included, and then judged:
@@ -612,7 +622,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_OWN := revb-equiv ci-equiv utilization clock-skew worst-paths current-density scan-sim reset-x lanes-test \
 	check-floorplan
 
-.PHONY: signoff signoff-base signoff-revb
+.PHONY: signoff signoff-level signoff-base signoff-revb
 
 # signoff_copies(level, results): the level's sign-off report and verdict line in its hand-off folder
 # keep_signoff(level, results): copies them there after the level's run, whatever the verdict, so that
@@ -623,15 +633,23 @@ keep_signoff = mkdir -p $(2)/handoff && cp build/signoff/$(1)/report.json $(2)/h
 	&& tail -n 1 build/signoff_$(1).log | grep '^SIGNOFF ' > $(2)/handoff/$(1)_signoff.txt
 
 signoff:
+	@failed=; \
+	for level in $(LEVELS); do \
+		$(MAKE) --no-print-directory signoff-level LEVEL=$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed at:$$failed"; exit 1; fi
+
+# One level and its rev B
+signoff-level:
 	$(MAKE) --no-print-directory flow finish gds picture handoff revb
 	$(MAKE) --no-print-directory handoff-revb
-	@$(MAKE) --no-print-directory antenna-strict > build/antenna_strict.log 2>&1 & antenna=$$!; \
+	@$(MAKE) --no-print-directory antenna-strict > build/antenna_strict$(TAG).log 2>&1 & antenna=$$!; \
 	failed=; \
 	for step in signoff-base signoff-revb $(SIGNOFF_OWN); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	wait $$antenna || failed="$$failed antenna-strict"; \
-	cat build/antenna_strict.log; \
+	cat build/antenna_strict$(TAG).log; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 # Release: sign-off's release bars on both levels after make signoff, one run after the other, each in
@@ -639,7 +657,7 @@ signoff:
 .PHONY: release
 release:
 	@mkdir -p build/release; failed=; \
-	for level in $(DESIGN) $(DESIGN)_revb; do \
+	for level in $(foreach level,$(LEVELS),$(level) $(level)_revb); do \
 		signoff run signoff/$$level.toml --release -j $(THREADS) --out build/release/$$level \
 			> build/release/$$level.log 2>&1; status=$$?; \
 		tail -n 1 build/release/$$level.log; \
@@ -649,13 +667,13 @@ release:
 	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi
 
 signoff-base:
-	@rm -f $(call signoff_copies,$(DESIGN),$(RESULTS))
-	@signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_$(DESIGN).log 2>&1; status=$$?; \
-	tail -n 1 build/signoff_$(DESIGN).log; $(call keep_signoff,$(DESIGN),$(RESULTS)) || exit 1; \
-	test $$status -eq 0 && tail -n 1 build/signoff_$(DESIGN).log | grep -q '^SIGNOFF PASS '
+	@rm -f $(call signoff_copies,$(LEVEL),$(RESULTS))
+	@signoff run signoff/$(LEVEL).toml -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_$(LEVEL).log 2>&1; status=$$?; \
+	tail -n 1 build/signoff_$(LEVEL).log; $(call keep_signoff,$(LEVEL),$(RESULTS)) || exit 1; \
+	test $$status -eq 0 && tail -n 1 build/signoff_$(LEVEL).log | grep -q '^SIGNOFF PASS '
 
 signoff-revb:
-	@rm -f $(call signoff_copies,$(DESIGN)_revb,$(REVB_RESULTS))
-	@signoff run signoff/$(DESIGN)_revb.toml -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_$(DESIGN)_revb.log 2>&1; status=$$?; \
-	tail -n 1 build/signoff_$(DESIGN)_revb.log; $(call keep_signoff,$(DESIGN)_revb,$(REVB_RESULTS)) || exit 1; \
-	test $$status -eq 0 && tail -n 1 build/signoff_$(DESIGN)_revb.log | grep -q '^SIGNOFF PASS '
+	@rm -f $(call signoff_copies,$(LEVEL)_revb,$(REVB_RESULTS))
+	@signoff run signoff/$(LEVEL)_revb.toml -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_$(LEVEL)_revb.log 2>&1; status=$$?; \
+	tail -n 1 build/signoff_$(LEVEL)_revb.log; $(call keep_signoff,$(LEVEL)_revb,$(REVB_RESULTS)) || exit 1; \
+	test $$status -eq 0 && tail -n 1 build/signoff_$(LEVEL)_revb.log | grep -q '^SIGNOFF PASS '

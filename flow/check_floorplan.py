@@ -161,8 +161,9 @@ def check_start(design, settings, sizes, check):
     # netlist with less area starts below the target in the same core, never above it.
     target = float(settings["floorplan.utilization"])
     utilization = cells / (core - macros) if core > macros else 1.0
-    frozen_w = int(settings["floorplan.core_sites"]) * float(settings["floorplan.site_width"])
-    frozen_h = int(settings["floorplan.core_rows"]) * row_height
+    lanes = settings["lanes"]
+    frozen_w = int(settings[f"floorplan.core_sites_lanes{lanes}"]) * float(settings["floorplan.site_width"])
+    frozen_h = int(settings[f"floorplan.core_rows_lanes{lanes}"]) * row_height
     frozen = abs((x1 - x0) - frozen_w) < 0.01 and abs((y1 - y0) - frozen_h) < 0.01
     check.item("starting_utilization", frozen and utilization <= target + UTILIZATION_TOLERANCE,
                f"{100 * utilization:.1f}% (at most {100 * target:.0f}% + {100 * UTILIZATION_TOLERANCE:.0f}) in "
@@ -209,7 +210,7 @@ def check(design, settings, sizes, check):
             wrong.append(f"{name} {macro['orient']} {macro['status']}")
     lanes = counts.get(store, 0)
     expected = {response: 2, bank: 2 * lanes, store: lanes}
-    check.item("macro_count", dict(counts) == expected and 2 <= lanes <= 4,
+    check.item("macro_count", dict(counts) == expected and lanes == settings["lanes"],
                ", ".join(f"{count} {master}" for master, count in sorted(counts.items())))
     check.item("macro_orientation", not wrong and bool(macros),
                "banks and response macros N with pins south, stores FS with pins north" if not wrong else "; ".join(wrong[:4]))
@@ -400,9 +401,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan after the scan swap")
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--lanes", type=int, choices=(2, 4), required=True, help="the level's lane count")
     arguments = parser.parse_args()
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     settings = read_settings(arguments.settings)
+    settings["lanes"] = arguments.lanes
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
     lefs += [os.path.join(kit, "sg13g2_sram", "lef", settings[key] + ".lef") for key in ("response_macro", "bank_macro", "store_macro")]
     sizes = read_lef_sizes(lefs)

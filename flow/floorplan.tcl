@@ -34,7 +34,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 set lanes [lsort -integer [lsort -unique [lmap key [array names lane_macros] { lindex [split $key ,] 0 }]]]
 if {[llength $response] != 2} { error "expected two response macros, found [llength $response]" }
-if {[llength $lanes] != 2} { error "this floorplan holds two lanes, found [llength $lanes]" }
+set lane_count [llength $lanes]
+if {$lane_count ni {2 4}} { error "this floorplan holds two or four lanes, found $lane_count" }
 foreach lane $lanes {
     if {[llength $lane_macros($lane,$bank_macro)] != 2 || [llength $lane_macros($lane,$store_macro)] != 1} {
         error "lane $lane needs two banks and one store"
@@ -115,26 +116,27 @@ foreach inst [$block getInsts] {
 }
 
 # Core size
-# The outline was fixed at RTL freeze from the release 1.0 netlist at 60% starting utilization, so the
-# core keeps its rows and sites whatever the netlist's area now is.
-set core_w [expr {$floorplan(core_sites) * $floorplan(site_width)}]
-set core_h [expr {$floorplan(core_rows) * $row}]
+# Each outline was fixed at RTL freeze at 60% starting utilization, so the core keeps its rows and
+# sites whatever the netlist's area now is.
+set core_w [expr {$floorplan(core_sites_lanes$lane_count) * $floorplan(site_width)}]
+set core_h [expr {$floorplan(core_rows_lanes$lane_count) * $row}]
 
 # Bands from north to south
-# The lane bands keep their frozen height, the south band is 100 um in whole rows, and the north band
-# takes the rest. The
-# logic outside the lanes fills the north band, the spine and the south band.
+# Two lanes share a lane band and four take two, each band of its frozen height. The south band is
+# 100 um in whole rows, and the north band takes the rest. The logic outside the lanes fills the
+# north band, the spine and the south band.
 set half_w [expr {($core_w - $floorplan(spine)) / 2}]
 set lane_macro_area [expr {2 * ($bank_w + 2 * $halo) * ($bank_h + 2 * $halo) + ($store_w + 2 * $halo) * ($store_h + 2 * $halo)}]
-set lane_h [expr {$floorplan(lane_rows) * $row}]
+set lane_h [expr {$floorplan(lane_rows_lanes$lane_count) * $row}]
+set lane_bands [expr {$lane_count / 2}]
 set south_h [expr {ceil($floorplan(south_band) / $row) * $row}]
-set north_h [expr {$core_h - $south_h - $lane_h}]
+set north_h [expr {$core_h - $south_h - $lane_bands * $lane_h}]
 set north_channel [expr {$north_h - $response_h - $halo}]
 set lane_channel [expr {$lane_h - 2 * $bank_h - $floorplan(bank_channel) - $store_h - 4 * $halo}]
 set beside_store [expr {$half_w - $store_w - $halo}]
 puts [format "lane cells %s um2; bands %.1f, %.1f and %.1f um; north channel %.1f um, lane channel %.1f um, %.1f um beside each store" \
     [join [lmap lane $lanes { format %.0f $lane_area($lane) }] ", "] $north_h $lane_h $south_h $north_channel $lane_channel $beside_store]
-if {$north_channel < 2 * $halo + 40 || $lane_channel < 40 || $beside_store < 100} { error "the macros do not fit the core" }
+if {$north_channel < 0 || $lane_channel < 40 || $beside_store < 100} { error "the macros do not fit the core" }
 
 set margin_x $floorplan(margin_x)
 set margin_y $floorplan(margin_y)
@@ -182,11 +184,20 @@ set middle [expr {$margin_x + $core_w / 2}]
 set spine_w [expr {$middle - $floorplan(spine) / 2}]
 set spine_e [expr {$middle + $floorplan(spine) / 2}]
 set lane_bottom [expr {$bottom + $south_h}]
-set lane_top [expr {$lane_bottom + $lane_h}]
+set lane_top [expr {$lane_bottom + $lane_bands * $lane_h}]
 
-# Response buffer at the north edge, pins south, the link between them in the spine
-put_macro [lindex $response 0] [expr {$spine_w - $response_w}] [expr {$top - $response_h}] R0
-put_macro [lindex $response 1] $spine_e [expr {$top - $response_h}] R0 1
+# Response buffer at the north edge, pins south
+# Two lanes leave room below the macros for the north logic, so they stand either side of the spine
+# with the link between them. Four lanes leave 21 um, so the macros go to the corners and the input
+# unit, correlator and reciprocal unit fill the middle of the band above the spine, where both buses
+# start.
+if {$lane_count == 2} {
+    put_macro [lindex $response 0] [expr {$spine_w - $response_w}] [expr {$top - $response_h}] R0
+    put_macro [lindex $response 1] $spine_e [expr {$top - $response_h}] R0 1
+} else {
+    put_macro [lindex $response 0] $left [expr {$top - $response_h}] R0
+    put_macro [lindex $response 1] [expr {$right - $response_w}] [expr {$top - $response_h}] R0
+}
 
 # Lanes
 # A lane's three macros stand at the core's outer edge, so that its logic between them and the spine
@@ -194,29 +205,34 @@ put_macro [lindex $response 1] $spine_e [expr {$top - $response_h}] R0 1
 # the channels. The banks are stacked at the top of the band with their pins south, bank 0 facing
 # the lane channel and bank 1 facing a narrower channel of its own. The store is at the bottom,
 # mirrored so that its pins face north across the lane channel.
+# Lanes 0 and 1 take the upper band, west and east, and lanes 2 and 3 the band below it.
 set halo_rows [expr {ceil($halo / $row) * $row}]
 set store_edges {}
 foreach lane $lanes {
     set east [expr {$lane % 2}]
+    set band_top [expr {$lane_top - ($lane / 2) * $lane_h}]
+    set band_bottom [expr {$band_top - $lane_h}]
+    set band($lane) [list $band_bottom $band_top]
     lassign $lane_macros($lane,$bank_macro) bank_near bank_far
     set store [lindex $lane_macros($lane,$store_macro) 0]
     set bank_x [expr {$east ? $right - $bank_w : $left}]
-    set far_y [expr {$lane_top - $halo_rows - $bank_h}]
+    set far_y [expr {$band_top - $halo_rows - $bank_h}]
     put_macro $bank_far $bank_x $far_y R0
     put_macro $bank_near $bank_x [expr {$far_y - $floorplan(bank_channel) - $bank_h}] R0
-    put_macro $store [expr {$east ? $right - $store_w : $left}] [expr {$lane_bottom + $halo_rows}] MX
+    put_macro $store [expr {$east ? $right - $store_w : $left}] [expr {$band_bottom + $halo_rows}] MX
     set box [$store getBBox]
     lappend store_edges [list [microns [$box xMin]] [microns [$box yMax]] [microns [$box xMax]]]
 }
 
 # Lane regions
-# A lane's logic is kept in its own half of the lane band for the first placements, so that it
-# neither spreads into the north band nor takes the spine.
+# A lane's logic is kept in its own half of its lane band for the first placements, so that it
+# neither spreads into the north band or another lane nor takes the spine.
 foreach lane $lanes {
     set x0 [expr {$lane % 2 ? $spine_e : $left}]
     set x1 [expr {$lane % 2 ? $right : $spine_w}]
+    lassign $band($lane) y0 y1
     set region [odb::dbRegion_create $block "lane_$lane"]
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($lane_bottom * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($lane_top * $dbu)}]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
     set group [odb::dbGroup_create $region "lane_$lane"]
     set members 0
     dict for {inst mark} $label {
@@ -225,7 +241,7 @@ foreach lane $lanes {
             incr members
         }
     }
-    puts [format "lane %d region %.0f %.0f %.0f %.0f, %d cells" $lane $x0 $lane_bottom $x1 $lane_top $members]
+    puts [format "lane %d region %.0f %.0f %.0f %.0f, %d cells" $lane $x0 $y0 $x1 $y1 $members]
 }
 
 # Pass-through stages
@@ -277,8 +293,32 @@ foreach edge $store_edges {
 }
 
 # Pins
-# Every signal pin stays where release 1.0 placed it, as generated from that layout.
-source [file join [file dirname [info script]] frozen_pins.tcl]
+# At two lanes every signal pin stays where release 1.0 placed it, as generated from that layout.
+# At four lanes the front-end link enters through the north edge above the spine. The output link,
+# the register port, the clocks, resets and test pins are on the south edge.
+if {$lane_count == 2} {
+    source [file join [file dirname [info script]] frozen_pins.tcl]
+} else {
+    set pin_spine "[expr {$spine_w + 10}]-[expr {$spine_e - 10}]"
+    set_io_pin_constraint -region top:$pin_spine -pin_names [get_ports {fe_data[*] fe_sop fe_valid fe_ready}]
+    set_io_pin_constraint -region bottom:[expr {$middle - 300}]-[expr {$middle - 20}] -pin_names [get_ports {dm_data[*] dm_valid dm_ready}]
+    set_io_pin_constraint -region bottom:[expr {$middle + 20}]-[expr {$middle + 400}] -pin_names [get_ports {reg_* clk_reg rst_reg_n}]
+    set_io_pin_constraint -region bottom:[expr {$middle - 20}]-[expr {$middle + 20}] -pin_names [get_ports {clk rst_n scan_en test_mode}]
+    set_io_pin_constraint -region bottom:* -pin_names [get_ports {scan_in[*] scan_out[*]}]
+
+    # The pass-through crosses the south band. Each bit has its pin at the same height on both edges,
+    # one track above the last, so that the bus runs straight and its two stages sit in the band's
+    # corners.
+    set pitch $tracks(y_pitch)
+    set west [lsort -dictionary [lmap port [get_ports dl_west_*] { get_full_name $port }]]
+    set y [expr {round(($bottom + $south_h / 2) / $pitch - [llength $west] / 2) * $pitch}]
+    foreach name $west {
+        place_pin -pin_name $name -layer $pins(horizontal) -location [list 0 $y] -force_to_die_boundary
+        place_pin -pin_name [string map {west east} $name] -layer $pins(horizontal) -location [list $die_w $y] -force_to_die_boundary
+        set y [expr {$y + $pitch}]
+    }
+    place_pins -hor_layers $pins(horizontal) -ver_layers $pins(vertical) -corner_avoidance $pins(corner_avoidance)
+}
 
 routing_setup
 

@@ -70,6 +70,50 @@ proc report_stage {name} {
                 -fields {slew cap input_pins fanout} -digits 3 >> $reads
         }
     }
+    report_buses $name
+}
+
+# Pins of the registers whose names match
+proc register_pins {cells pattern pin_name} {
+    set found {}
+    foreach cell $cells {
+        if {![regexp $pattern [get_full_name $cell]]} continue
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] eq $pin_name} { lappend found $pin }
+        }
+    }
+    return $found
+}
+
+# Buses to the lanes
+# Worst setup slack, lane by lane, of the coefficient bus (from its stage in the correlator to the
+# lane, and the lane's ready back) and of the matched-filter bus (from the input unit to the lane,
+# and back).
+proc report_buses {name} {
+    global results
+    set registers [all_registers -cells]
+    set bus_clk [register_pins $registers {^u_correlator\.u_bus\.} CLK]
+    set bus_d [register_pins $registers {^u_correlator\.u_bus\.} D]
+    set input_clk [register_pins $registers {^u_input_unit\.} CLK]
+    set input_d [register_pins $registers {^u_input_unit\.} D]
+    set lanes {}
+    foreach cell $registers {
+        if {[regexp {^gen_lane\[(\d+)\]} [get_full_name $cell] -> lane]} { lappend lanes $lane }
+    }
+
+    set report [open $results/$name.bus.rpt w]
+    puts $report [format "%-5s %12s %12s %12s %12s" lane coefficient ready matched ready]
+    foreach lane [lsort -integer -unique $lanes] {
+        set lane_clk [register_pins $registers "^gen_lane\\\[$lane\\\]" CLK]
+        set lane_d [register_pins $registers "^gen_lane\\\[$lane\\\]" D]
+        set slacks {}
+        foreach {from to} [list $bus_clk $lane_d $lane_clk $bus_d $input_clk $lane_d $lane_clk $input_d] {
+            set path [find_timing_paths -path_delay max -scenes slow -from $from -to $to]
+            lappend slacks [expr {[llength $path] ? [format %.3f [get_property [lindex $path 0] slack]] : "none"}]
+        }
+        puts $report [format "%-5s %12s %12s %12s %12s" $lane {*}$slacks]
+    }
+    close $report
 }
 
 proc save_def {name} {

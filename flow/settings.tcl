@@ -52,12 +52,16 @@ set floorplan(south_band) 100.0
 set floorplan(row_height) 3.78
 set floorplan(site_width) 0.48
 
-# Frozen outline
-# Fixed at RTL freeze from the release 1.0 netlist: core 2,645.76 x 1,651.86 um, lane bands of
-# 1,175.58 um. The die is the core with the margins above.
-set floorplan(core_sites) 5512
-set floorplan(core_rows) 437
-set floorplan(lane_rows) 311
+# Frozen outlines
+# Two lanes: fixed at RTL freeze from the release 1.0 netlist, core 2,645.76 x 1,651.86 um with
+# lane bands of 1,175.58 um. Four lanes: fixed from the release 1.1 netlist at LANES = 4, core
+# 3,240.00 x 2,026.08 um with two lane bands of 831.60 um. The die is the core with the margins above.
+set floorplan(core_sites_lanes2) 5512
+set floorplan(core_rows_lanes2) 437
+set floorplan(lane_rows_lanes2) 311
+set floorplan(core_sites_lanes4) 6750
+set floorplan(core_rows_lanes4) 536
+set floorplan(lane_rows_lanes4) 220
 
 # Bank 1's wrapper and the wires that leave it sit between a lane's two banks.
 set floorplan(bank_channel) 80.0
