@@ -15,8 +15,9 @@ proc read_libraries {} {
 }
 
 proc read_constraints {} {
-    global sdc_file rc_file dont_use
+    global sdc_file rc_file dont_use repair
     read_sdc $sdc_file
+    set_max_transition $repair(max_slew) [current_design]
     source $rc_file
     set_dont_use $dont_use
 }

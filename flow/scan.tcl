@@ -220,6 +220,50 @@ proc build_enable_tree {} {
     puts "scan: scan_en tree of $count buffers in $levels levels"
 }
 
+# Control pins
+# Each test control reaches the core through one buffer beside its pin, so that the pin drives a single
+# cell input however far its tree spreads. The buffer is firm, since timed placement would otherwise
+# pull it towards its loads.
+proc buffer_control_pins {} {
+    global scan
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    foreach {name master_name} $scan(pin_buffers) {
+        set port [$block findBTerm $name]
+        set master [$db findMaster $master_name]
+
+        # The loads keep their net and the port moves to a new one, since the scan_en tree's buffers
+        # are dont_touch by now and cannot be reconnected.
+        set buffered [port_net $name]
+        $buffered rename ${name}_buffered
+        set net [odb::dbNet_create $block $name]
+        $port disconnect
+        $port connect $net
+        set inst [odb::dbInst_create $block $master ${name}_pin_buffer]
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $buffered
+
+        # Row nearest the pin, on the site grid
+        lassign [$port getFirstPinLocation] found pin_x pin_y
+        set nearest ""
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {$pin_x < [$box xMin] || $pin_x > [$box xMax]} continue
+            if {$nearest eq "" || abs([$box yMin] - $pin_y) < abs([[$nearest getBBox] yMin] - $pin_y)} { set nearest $row }
+        }
+        lassign [$nearest getOrigin] row_x row_y
+        set site [[$nearest getSite] getWidth]
+        set x [expr {$row_x + round(($pin_x - [$master getWidth] / 2 - $row_x) / double($site)) * $site}]
+        $inst setOrient [$nearest getOrient]
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+
+        $inst setDoNotTouch 1
+        $buffered setDoNotTouch 1
+        puts "scan: $name buffered by $master_name at [microns $x] [microns $row_y]"
+    }
+}
+
 switch $::env(SCAN_STEP) {
     swap {
         load_stage 2_1_floorplan
@@ -232,6 +276,7 @@ switch $::env(SCAN_STEP) {
         # starts and ends.
         scan_stitch_chains
         build_enable_tree
+        buffer_control_pins
         save_stage 3_2_stitch
     }
 }

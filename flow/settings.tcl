@@ -95,6 +95,7 @@ set scan(chains) 16
 set scan(register_chain) 15
 set scan(enable_buffer) sg13g2_buf_4
 set scan(enable_fanout) 8
+set scan(pin_buffers) {scan_en sg13g2_buf_8 test_mode sg13g2_buf_4}
 set scan(twins) {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
@@ -138,6 +139,11 @@ set repair(setup_margin) 0.05
 set repair(hold_margin) 0.1
 set repair(slew_margin) 20
 set repair(cap_margin) 20
+
+# Slew limit
+# Every net of the layout is held to this slew, since the library's 2.5 ns lets a size-1 cell drive a
+# long wire that no repair then looks at. Such wires lost the most time from the estimates to sign-off.
+set repair(max_slew) 0.6
 
 # Routing
 set route(antenna_cell) sg13g2_antennanp
