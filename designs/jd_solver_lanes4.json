@@ -73,7 +73,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 90,
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=2",

@@ -32,3 +32,7 @@ lane area recovery sign-off rev B,Lane area recovery,2,sign-off,0.415,0.000,0.07
 release 1.1,Release 1.1 sign-off,2,sign-off,0.415,0.000,0.075,0,0,4558869
 release 1.1 rev B,Release 1.1 sign-off,2,sign-off,0.415,0.000,0.077,0,0,4558869
 extra DRC rules 1.1,Release 1.1 sign-off,2,sign-off,,,,,0,4558869
+bench four lanes RTL,Bench time at four lanes,4,bench,,,,,,
+bench four lanes synthesized netlist,Bench time at four lanes,4,gatesim,,,,,,
+mutants two lanes,Bench time at four lanes,2,mutants,,,,,,
+mutants four lanes,Bench time at four lanes,4,mutants,,,,,,
