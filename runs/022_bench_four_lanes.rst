@@ -57,8 +57,8 @@ The four-lane bench, run again a few minutes later, took 56 s in all, and the
 two-lane bench 26 s; the machine's load, not the bench, makes that spread. On
 the synthesized netlist every run passed from the three random starts and
 from all ones. The final netlist was not simulated: the four-lane layout had
-no final DEF yet, and that item fails for it. Each run's time in the first runs, as the
-simulator reports it:
+no final DEF yet, and that item fails for it. Each run's time in the first
+runs, as the simulator reports it:
 
 ============================  ==========  ========  ==========  ========  ================
 run                           two lanes   (s)       four lanes  (s)       gates, 4 starts
@@ -79,8 +79,9 @@ arithmetic                    0           0.2       0           0.2       0.2
 total                         1,678,641   41.1      1,712,756   68.8      1,103.7 (276 a start)
 ============================  ==========  ========  ==========  ========  ================
 
-Only the workload has more cycles at four lanes; the other cases keep their
-traffic and take 1.3 to 2.4 times as long because the block is larger.
+Only the workload has more cycles at four lanes. The other runs keep their
+traffic and took 1.3 to 2.5 times as long in these runs, a figure in which
+the larger block and the machine's load are mixed.
 
 Time-outs
 ---------
