@@ -228,6 +228,7 @@ proc buffer_control_pins {} {
     global scan
     set db [ord::get_db]
     set block [ord::get_db_block]
+    set placed {}
     foreach {name master_name} $scan(pin_buffers) {
         set port [$block findBTerm $name]
         set master [$db findMaster $master_name]
@@ -254,6 +255,17 @@ proc buffer_control_pins {} {
         lassign [$nearest getOrigin] row_x row_y
         set site [[$nearest getSite] getWidth]
         set x [expr {$row_x + round(($pin_x - [$master getWidth] / 2 - $row_x) / double($site)) * $site}]
+
+        # Pins side by side would put their buffers on top of one another, so a later one steps east
+        # past those already placed on its row.
+        foreach other $placed {
+            set box [$other getBBox]
+            if {[$box yMin] != $row_y} continue
+            if {$x < [$box xMax] && $x + [$master getWidth] > [$box xMin]} {
+                set x [expr {$row_x + int(ceil(([$box xMax] - $row_x) / double($site))) * $site}]
+            }
+        }
+        lappend placed $inst
         $inst setOrient [$nearest getOrient]
         $inst setLocation $x $row_y
         $inst setPlacementStatus FIRM

@@ -22,6 +22,12 @@ start = "$base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1"]
 
+# The four-lane outline, fixed at RTL freeze from 60% starting utilization at 3,280.32 x 2,071.44 um
+[[goal]]
+figure = "die_area_um2"
+min = 6794000
+max = 6796000
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
