@@ -101,10 +101,18 @@ $(RESULTS)/6_final.gds: $(RESULTS)/gds.stamp | $(LOGS)
 	@test -s $@ || { grep -v '^Warning' $(LOGS)/6_gds.log | tail -5; exit 1; }
 
 # The picture shows the placed design, where the cells can still be seen under the wiring.
+PICTURE_WIDTH := $(if $(filter 4,$(LANES)),1100,800)
 $(RESULTS)/picture.stamp: $(RESULTS)/3_3_place.odb FORCE
-	$(call stamp,picture,$(RESULTS)/3_3_place.def flow/picture.tcl)
+	$(call stamp,picture,$(RESULTS)/3_3_place.def flow/picture.tcl,$(PICTURE_WIDTH))
 $(RESULTS)/$(LEVEL).jpg: $(RESULTS)/picture.stamp | $(LOGS)
-	PICTURE_DEF=$(RESULTS)/3_3_place.def PICTURE_FILE=$@ $(PICTURE) > $(LOGS)/picture.log 2>&1
+	PICTURE_DEF=$(RESULTS)/3_3_place.def PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(PICTURE) > $(LOGS)/picture.log 2>&1
+
+# The global router's congestion over the die and its macros
+.PHONY: congestion-map
+congestion-map: $(RESULTS)/congestion.png
+$(RESULTS)/congestion.png: $(RESULTS)/3_3_place.odb $(RESULTS)/5_2_route.odb flow/congestion_map.py
+	$(PYTHON) flow/congestion_map.py $(RESULTS)/5_1_congestion.rpt --def $(RESULTS)/3_3_place.def \
+		$(foreach lef,$(MACRO_LEFS),--lef $(lef)) -o $@
 
 # Floorplan and scan targets of the placed design
 PYTHON ?= python3
@@ -383,21 +391,41 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 FINAL := $(RESULTS)/6_final
 MODES := func shift
 
+# The two-lane steps and the four-lane ones run side by side, each level in a make of its own at the
+# pinned thread count; a level's steps run in turn.
 CI_STEPS := lint model-check signoff-ci lanes-test ci-flow check-flow-bad ci-equiv ci-early check-floorplan \
-	check-floorplan-bad scan-sim reset-x antenna-strict-bad current-density-bad lane-area-bad revb-equiv ci-early-revb
+	check-floorplan-bad scan-sim reset-x antenna-strict-bad current-density-bad lane-area-bad revb-equiv ci-early-revb \
+	scan-sim-revb
+# At four lanes sign-off's bench runs without coverage and mutants, which the two-lane level runs.
+CI_STEPS_LANES4 := signoff-ci ci-flow ci-equiv ci-early check-floorplan scan-sim revb scan-sim-revb
 
+# Rev B's patched sources are shared by both levels, so they are made once before the levels start.
 ci:
+	@begin=$$(date +%s); \
+	$(MAKE) --no-print-directory revb-rtl || exit 1; \
+	$(MAKE) --no-print-directory ci-level LEVEL=jd_solver_lanes4 CI_LEVEL_STEPS="$(CI_STEPS_LANES4)" CI_MUTANTS= \
+		> build/ci_lanes4.log 2>&1 & lanes4=$$!; \
+	$(MAKE) --no-print-directory ci-level LEVEL=jd_solver CI_LEVEL_STEPS="$(CI_STEPS)"; lanes2=$$?; \
+	wait $$lanes4; lanes4=$$?; \
+	echo "== four lanes"; cat build/ci_lanes4.log; \
+	echo "two lanes exit $$lanes2, four lanes exit $$lanes4, after $$(($$(date +%s) - begin)) s"; \
+	test $$lanes2 -eq 0 && test $$lanes4 -eq 0
+
+# One level's steps, which go on past a failed one and count them at the end
+CI_LEVEL_STEPS ?= $(CI_STEPS)
+.PHONY: ci-level
+ci-level:
 	@passed=0; failed=0; failures=; times=; begin=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-		echo "== $$step"; start=$$(date +%s); \
+	for step in $(CI_LEVEL_STEPS); do \
+		echo "== $(LEVEL) $$step"; start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
 		else failed=$$((failed + 1)); failures="$$failures $$step"; result=FAILED; fi; \
-		echo "== $$step $$result after $$(($$(date +%s) - start)) s"; \
+		echo "== $(LEVEL) $$step $$result after $$(($$(date +%s) - start)) s"; \
 		times="$$times $$step=$$(($$(date +%s) - start))"; \
 	done; \
-	echo "step times (s):$$times"; \
-	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
-	echo "$$passed passed, $$failed failed after $$(($$(date +%s) - begin)) s"; \
+	echo "$(LEVEL) step times (s):$$times"; \
+	if [ -n "$$failures" ]; then echo "$(LEVEL) failed:$$failures"; fi; \
+	echo "$(LEVEL): $$passed passed, $$failed failed after $$(($$(date +%s) - begin)) s"; \
 	test $$failed -eq 0
 
 lint:
@@ -495,20 +523,31 @@ ci-equiv: $(FINAL).odb
 	grep -m 1 -i 'verdict' $(CI_EQUIV)/run.log || tail -n 5 $(CI_EQUIV)/run.log; \
 	echo "equivalence: exit $$status after $$(($$(date +%s) - start)) s"; exit $$status
 
-# Scan shift through every chain of the final netlist, which must fail on a copy with one chain cut
+# Scan shift through every chain of the final netlist, which must fail on a copy with one chain cut.
+# Rev B keeps the base revision's chains, and its netlist is taken as make revb left it.
 CI_SCAN := build/ci_scan$(TAG)
-SCAN_SOURCES = tests/jd_scan_tb.sv $(CELL_MODELS) $(SRAM_MODELS) -I$(CI_SCAN)
-scan-sim: $(FINAL).odb
-	rm -rf $(CI_SCAN) && mkdir -p $(CI_SCAN)
-	$(PYTHON) tests/scan_chains.py $(FINAL).v --header $(CI_SCAN)/chains.svh --log $(LOGS)/3_2_stitch.log \
-		--cut 3 --copy $(CI_SCAN)/cut.v
-	for netlist in $(FINAL).v $(CI_SCAN)/cut.v; do echo $$netlist $(SCAN_SOURCES) \
-		| tr ' ' '\n' > $(CI_SCAN)/$$(basename $$netlist .v).f; done
-	$(call SIMULATE_X,$(CI_SCAN)/6_final.f,jd_scan_tb,$(CI_SCAN)/6_final.log); status=$$?; \
-	cat $(CI_SCAN)/6_final.log; test $$status -eq 0 && grep -q '^SCAN PASS' $(CI_SCAN)/6_final.log
-	@if $(call SIMULATE_X,$(CI_SCAN)/cut.f,jd_scan_tb,$(CI_SCAN)/cut.log); then \
+SCAN_SOURCES = tests/jd_scan_tb.sv $(CELL_MODELS) $(SRAM_MODELS) -I$(1)
+
+# scan_sim(netlist, folder): both runs on one netlist
+define scan_sim
+	rm -rf $(2) && mkdir -p $(2)
+	$(PYTHON) tests/scan_chains.py $(1) --header $(2)/chains.svh --log $(LOGS)/3_2_stitch.log \
+		--cut 3 --copy $(2)/cut.v
+	for netlist in $(1) $(2)/cut.v; do echo $$netlist $(call SCAN_SOURCES,$(2)) \
+		| tr ' ' '\n' > $(2)/$$(basename $$netlist .v).f; done
+	$(call SIMULATE_X,$(2)/6_final.f,jd_scan_tb,$(2)/6_final.log); status=$$?; \
+	cat $(2)/6_final.log; test $$status -eq 0 && grep -q '^SCAN PASS' $(2)/6_final.log
+	@if $(call SIMULATE_X,$(2)/cut.f,jd_scan_tb,$(2)/cut.log); then \
 		echo "the cut chain was not caught"; exit 1; fi
-	@grep -m 1 'SCAN FAIL' $(CI_SCAN)/cut.log && echo "cut chain caught"
+	@grep -m 1 'SCAN FAIL' $(2)/cut.log && echo "cut chain caught"
+endef
+
+.PHONY: scan-sim-revb
+scan-sim: $(FINAL).odb
+	$(call scan_sim,$(FINAL).v,$(CI_SCAN))
+scan-sim-revb:
+	@test -f $(REVB_RESULTS)/6_final.v || { echo "$(REVB_RESULTS)/6_final.v is missing; make revb builds it"; exit 1; }
+	$(call scan_sim,$(REVB_RESULTS)/6_final.v,$(CI_SCAN)_revb)
 
 # Control outputs known after reset, from X, which must fail on a copy with dm_valid's reset removed
 CI_RESET := build/ci_reset$(TAG)

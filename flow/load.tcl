@@ -75,7 +75,7 @@ proc report_stage {name} {
 }
 
 # Pins of the registers whose names match
-proc register_pins {cells pattern pin_name} {
+proc pins_of_registers {cells pattern pin_name} {
     set found {}
     foreach cell $cells {
         if {![regexp $pattern [get_full_name $cell]]} continue
@@ -93,10 +93,10 @@ proc register_pins {cells pattern pin_name} {
 proc report_buses {name} {
     global results
     set registers [all_registers -cells]
-    set bus_clk [register_pins $registers {^u_correlator\.u_bus\.} CLK]
-    set bus_d [register_pins $registers {^u_correlator\.u_bus\.} D]
-    set input_clk [register_pins $registers {^u_input_unit\.} CLK]
-    set input_d [register_pins $registers {^u_input_unit\.} D]
+    set bus_clk [pins_of_registers $registers {^u_correlator\.u_bus\.} CLK]
+    set bus_d [pins_of_registers $registers {^u_correlator\.u_bus\.} D]
+    set input_clk [pins_of_registers $registers {^u_input_unit\.} CLK]
+    set input_d [pins_of_registers $registers {^u_input_unit\.} D]
     set lanes {}
     foreach cell $registers {
         if {[regexp {^gen_lane\[(\d+)\]} [get_full_name $cell] -> lane]} { lappend lanes $lane }
@@ -105,8 +105,8 @@ proc report_buses {name} {
     set report [open $results/$name.bus.rpt w]
     puts $report [format "%-5s %12s %12s %12s %12s" lane coefficient ready matched ready]
     foreach lane [lsort -integer -unique $lanes] {
-        set lane_clk [register_pins $registers "^gen_lane\\\[$lane\\\]" CLK]
-        set lane_d [register_pins $registers "^gen_lane\\\[$lane\\\]" D]
+        set lane_clk [pins_of_registers $registers "^gen_lane\\\[$lane\\\]" CLK]
+        set lane_d [pins_of_registers $registers "^gen_lane\\\[$lane\\\]" D]
         set slacks {}
         foreach {from to} [list $bus_clk $lane_d $lane_clk $bus_d $input_clk $lane_d $lane_clk $input_d] {
             set path [find_timing_paths -path_delay max -scenes slow -from $from -to $to]

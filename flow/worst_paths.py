@@ -16,6 +16,7 @@ GROUPS = {
         ("sram_read_bank", BOTH), ("sram_write_bank", BOTH),
         ("sram_read_store", BOTH), ("sram_write_store", BOTH),
         ("lane_mac", BOTH), ("writeback", BOTH), ("writeback_iterate", BOTH), ("writeback_active", BOTH),
+        ("coefficient_bus", BOTH), ("coefficient_ready", BOTH), ("matched_filter_bus", BOTH), ("matched_filter_ready", BOTH),
         ("passthrough_in", BOTH), ("passthrough_stages", BOTH), ("passthrough_out", BOTH),
         ("reg_port", BOTH), ("reg_to_core", ("setup",)), ("core_to_reg", ("setup",)),
     ],

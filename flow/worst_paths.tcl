@@ -108,6 +108,14 @@ report_both writeback -to [register_pins "$lane\\.u_writeback\\." D]
 report_both writeback_iterate -from [register_pins "$lane\\.u_writeback\\.rounded_\[iq\]\\\[" CLK]
 report_both writeback_active -from [register_pins "$lane\\.u_writeback\\.wb_active" CLK]
 
+# Buses between the correlator or the input unit and the lanes, both ways
+set lane_clk [register_pins $lane CLK]
+set lane_d [register_pins $lane D]
+report_both coefficient_bus -from [register_pins {^u_correlator\.u_bus\.} CLK] -to $lane_d
+report_both coefficient_ready -from $lane_clk -to [register_pins {^u_correlator\.u_bus\.} D]
+report_both matched_filter_bus -from [register_pins {^u_input_unit\.} CLK] -to $lane_d
+report_both matched_filter_ready -from $lane_clk -to [register_pins {^u_input_unit\.} D]
+
 # Pass-through
 report_both passthrough_in -from [get_ports {dl_west_data[*] dl_west_valid}]
 report_both passthrough_stages -from [register_pins {^u_passthrough\.west_stage} CLK] \
