@@ -23,6 +23,15 @@ switch $::env(PLACE_STEP) {
         load_stage 3_2_stitch
         set block [ord::get_db_block]
 
+        # Tie cells
+        # Synthesis leaves one tie cell for every constant input, such as the reset pins of registers
+        # without a reset. Repair would buffer that net into a tree for its fanout, and no timer here
+        # sees its slew, since a constant has no arrival. Each load gets a tie cell of its own instead,
+        # which repair then leaves apart.
+        foreach tie $place(tie_pins) {
+            repair_tie_fanout -separation $place(tie_separation) $tie
+        }
+
         # The scan_en buffers join the lane whose region holds them.
         foreach inst [$block getInsts] {
             if {![string match scan_en_tree_* [$inst getName]] || [$inst getGroup] ne "NULL"} continue

@@ -120,6 +120,8 @@ set place(signal_layers) Metal2-Metal5
 set place(clock_layers) Metal2-Metal5
 set place(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set place(seed) 1
+set place(tie_pins) {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
+set place(tie_separation) 0.0
 
 # Clock tree
 # The cells' fanout limit of 8 binds the tree too. Without a skew limit the tree builder spends
