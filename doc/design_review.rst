@@ -11,7 +11,9 @@ figures while the floorplan and budgets were derived. R21 comes from the first
 synthesis of the full RTL. R22 to R30 come from a review of the lane area
 recovery of release 1.1 (three-symbol window, single coefficient row), which
 read only the requirements and the changed specification. None of them showed
-a wrong result, so the RTL was not changed for them. A fix marked open is not
+a wrong result, so the RTL was not changed for them. R31 to R38 come from a
+review of the four-lane floorplan and bus plan in the same way. None needed a
+change of the RTL or of the layout, only of the text. A fix marked open is not
 yet in the specification.
 
 .. list-table::
@@ -280,3 +282,85 @@ yet in the specification.
        requested.
      - The workload run. By the count in the specification, row 1 of a code
        that meets no other stall starts in exactly that cycle.
+   * - R31
+     - The specification said that the block is built with LANES = 2 and gave
+       the two-lane outline as fixed, and also fixed a four-lane outline. An
+       engineer could set up either die (2,686.08 x 1,697.22 um with 8 macros,
+       or 3,280.32 x 2,071.44 um with 14) from the same text.
+     - moderate
+     - The introduction states that the block is built at two and four lanes,
+       each with its own outline, layout and rev B, that the chip uses the
+       four-lane block, and that figures name their block.
+     - The floorplan check at each level (``make check-floorplan``, frozen
+       core by lane count) and each level's outline goal at sign-off.
+   * - R32
+     - "So the two halos meet and no logic sits between the two macros": the
+       north band leaves 21.05 um below a response macro's halo and bank 1's
+       halo lies inside the lane band, so five rows lie between them. Had the
+       halos met, the response macro's capture registers would have had no
+       rows beside its pins.
+     - moderate
+     - The text gives the five rows (18.9 um), which the response macro's
+       pins face and which hold the capture registers, and routes the read
+       data along them on Metal3 or on Metal5 past the macro's edge.
+     - Sign-off's slack on the response reads; the floorplan check's halo
+       items.
+   * - R33
+     - The north band's room was never checked against the logic outside the
+       lanes. North and south bands together give about 837,000 um2 for
+       658,974 um2 of cells, 78.7% before the spine is counted.
+     - moderate
+     - No change to the outline: the spine (249,500 um2) and the rows below
+       the response macros take the rest, and the layout places it legally.
+     - The run record *Four-lane floorplan*: placement at 65.2% of the free
+       core, routing with no violation, the congestion map.
+   * - R34
+     - The lane was held to 34,000 cycles a field at four lanes, which is
+       neither needed (the subframe stays within 625,000 cycles at 34,500)
+       nor enough (at 33,500 cycles a lane's four fields take 134,000 cycles
+       against 8 x 16,632 = 133,056 for the correlator, which then waits).
+       No four-lane subframe figure was given. R14's fix is withdrawn by this.
+     - moderate
+     - The bound is stated as deciding only which unit sets the pace, the
+       34,000 is gone, and the four-lane subframe is derived from both paces
+       (465,418 cycles measured by the sum, 482,000 at the unit limits).
+     - The four-lane workload run: 465,374 cycles a subframe, 33,125 a field,
+       16,632 a timeslot, eight carrier-sectors.
+   * - R35
+     - The clock section gave two-lane figures only (pin 1,361.7 um from the
+       west edge, ten macro buffers, 3 mm to the farthest register), wrong at
+       four lanes, where the farthest register is about 3.7 mm from the pin
+       and 14 macros hang on the branch.
+     - minor
+     - The clock section gives the four-lane tree's figures beside the
+       two-lane ones.
+     - ``make clock-skew`` at each level; sign-off's clocks check.
+   * - R36
+     - The longest bus run was said to end at the banks of lanes 2 and 3, but
+       the matched-filter bus ends at the waiting area by the store, about
+       0.3 mm further. The rule of one register at each end did not say
+       whether the bank handshakes and ``wait_free``/``field_lost`` follow it.
+     - minor
+     - The text gives 1.3 to 1.6 mm down the spine, names the handshakes as
+       following the same route, and the bus report covers every path
+       between a lane's registers and the bus stage or the input unit, both
+       ways.
+     - ``*.bus.rpt`` at every layout stage (least +1.868 ns at global
+       routing); sign-off's slack.
+   * - R37
+     - Dividing the core area by the unrounded width gives 2,025.58 um, 535
+       rows and a north band of 17.3 um below the response macros, against
+       536 rows when the width is rounded first.
+     - minor
+     - The derivation states that the width is rounded first and the height
+       taken from the rounded width.
+     - ``make outline-lanes4``.
+   * - R38
+     - The write-back strip was called both capped and empty, and rev B's
+       gates do not use it, so its purpose at four stores was unclear.
+     - minor
+     - The text states that the strips are kept as spare room for a later
+       change near a store, and that rev B keeps every placed cell and puts
+       its gates beside the write-back registers.
+     - Rev B at four lanes: 148 cells added, none moved, within the limit of
+       300; the floorplan check's write-back item.

@@ -11,9 +11,14 @@ two data fields. The soft symbols of the final sweep leave on the output link.
 The top level is ``jd_solver`` with one parameter, ``LANES``. Carrier-sector
 ``c`` belongs to lane ``c mod LANES`` and to coefficient bank ``c div LANES``
 of that lane, so the block serves ``2 x LANES`` carrier-sectors. The
-architecture allows 2 to 4 lanes, and the block is built with ``LANES = 2``,
-the RTL default, which was set from the first synthesis (see Memories). It
-therefore serves carrier-sectors 0 to 3 with eight macros.
+architecture allows 2 to 4 lanes, and the block is built at two of them. The
+four-lane block (``LANES = 4``, set by the define ``JD_LANES`` in its design
+file) serves carrier-sectors 0 to 7 with 14 macros, which is what the chip
+uses for the eight carrier-sectors of its site. The two-lane block
+(``LANES = 2``, the RTL default, set from the first synthesis, see Memories)
+serves carrier-sectors 0 to 3 with eight macros and was released first. Each
+block has its own outline, layout and rev B, and a figure below names the
+block it belongs to where the two differ.
 Everything seen at the ports is specified in the interface specification.
 This page holds the internal formats, memory maps and schedules that the
 reference model fixes bit for bit, and the floorplan, clocking and budgets
@@ -248,8 +253,7 @@ read latency), and row 1 starts only once the cache fill has requested step
 below). Over the 63 code changes of a field that is about 310 cycles, and
 filling the window and the coefficient cache at the start of a field takes
 about 50, which gives about 33,130 cycles a field. The workload run measured
-33,125. At LANES = 4 the steady state below sets a tighter limit
-of 34,000.
+33,125.
 
 Row order
 ~~~~~~~~~
@@ -402,12 +406,11 @@ carrier-sector, which CORR_MAX reports (16,632 cycles in the workload run).
 LANES = 3 is paced by the lanes as well, one carrier-sector every
 ``2 x T_field / 3`` cycles, about 22,000.
 
-The bound sets the lane's limit for the whole range of the parameter. At
-LANES = 4 it reads ``T_field <= 2 x T_corr``, so for the correlator's limit
-of 17,000 cycles a carrier-sector to hold in steady state, a field must stay
-under 2 x 17,000 = 34,000 cycles. That is tighter than the lane's own limit of
-34,500, and the lane is held to 34,000. The measured figures would leave
-2 x 16,632 - 33,125 = 139 cycles a field there.
+At LANES = 4 the bound reads ``T_field <= 2 x T_corr``. The measured figures
+meet it by 2 x 16,632 - 33,125 = 139 cycles a field, so the correlator sets the
+pace and a lane waits briefly for its next carrier-sector. The bound only says
+which unit sets the pace. The subframe stays within its limit either way, as
+shown below, so it puts no further limit on the lane.
 
 A subframe carries three timeslots, so at LANES = 2 the correlator handles 12
 carrier-sectors and every lane solves 12 fields. The lanes set the pace, so the
@@ -418,10 +421,19 @@ gap::
 
 The reciprocals and the last output records add a few hundred cycles to that,
 and the workload run took 431,258 cycles for its subframe (four
-carrier-sectors in each of three timeslots). At LANES = 4 and the unit limits
-the same sum is 4 x 17,000 + 12 x 34,500 = 482,000 cycles, and the schedule
-model, which is written for LANES = 4 at the unit limits, gives 483,585 (see
-the reference model's description, section Schedule).
+carrier-sectors in each of three timeslots).
+
+At LANES = 4 the correlator handles 24 carrier-sectors and every lane solves
+12 fields. With the correlator setting the pace, the last carrier-sector's two
+fields follow the last correlation::
+
+    24 x 16,632 + 2 x 33,125 = 465,418 cycles
+
+At the unit limits the subframe takes at most the larger of
+24 x 17,000 + 2 x 34,500 = 477,000 cycles (correlator's pace) and
+4 x 17,000 + 12 x 34,500 = 482,000 cycles (lanes' pace). The schedule model,
+which is written for LANES = 4 at the unit limits, gives 483,585 (see the
+reference model's description, section Schedule).
 
 All are under the 625,000 cycles of a 5 ms subframe at 125 MHz. The last
 field 1 of a subframe follows the field 1 before it at once (see the interface
@@ -431,17 +443,19 @@ the next subframe's traffic.
 Budgets
 ~~~~~~~
 
-The figures as built are those of the workload run at LANES = 2 on the RTL and,
-for the layout, of the run record *Floorplan at 60% with stacked banks*.
+The figures as built are those of the workload runs on the RTL (at LANES = 2,
+and at LANES = 4 where a row says so) and, for the layout, of the run records
+*Floorplan at 60% with stacked banks* and *Four-lane floorplan*.
 
 ================================  ==========================  =====================
 item                              limit                       as built
 ================================  ==========================  =====================
 correlator, one carrier-sector    17,000 cycles               16,632 cycles
-lane, one field                   34,500 cycles (34,000 in    33,125 cycles
-                                  steady state, LANES = 4)
+lane, one field                   34,500 cycles               33,125 cycles
 subframe, 12 carrier-sectors      625,000 cycles              431,258 cycles
+subframe, 24, LANES = 4           625,000 cycles              465,374 cycles
 die                               under 7 mm2, 1.5 to 1.7:1   4.559 mm2, 1.583:1
+die, LANES = 4                    under 7 mm2, 1.5 to 1.7:1   6.795 mm2, 1.584:1
 SRAM read paths, routed           8.0 ns                      +1.21 ns slack or more
 ================================  ==========================  =====================
 
@@ -480,7 +494,7 @@ total                                                                   8      0
 ==================================  ================  ================  =====  ==========
 
 The sizes are those of the kit's LEF files, and the counts are for LANES = 2.
-Every lane adds two banks and a store, so LANES = 4 would take 14 macros
+Every lane adds two banks and a store, so the four-lane block takes 14 macros
 (1.468 mm2).
 
 The lane count was set from the first synthesis of the full RTL (run record
@@ -668,6 +682,28 @@ fast     macros    0.431-0.472 ns         0.454  0.326-0.367 ns lead
 fast     clk_reg   0.326-0.353 ns         0.336  0.028 ns
 =======  ========  =====================  =====  ==================
 
+In the four-lane block ``clk`` enters at the south edge 1,620.96 um from the
+west edge, below the spine, and the same kind of tree spreads over a die of
+3,280.32 x 2,071.44 um, whose farthest registers lie about 3.7 mm from the
+pin. The 14 macros hang on a branch of 18 ``sg13g2_buf_8``. From ``make
+clock-skew`` on the third four-lane layout, the one with a tie cell beside
+every constant input (run record *Four-lane floorplan*):
+
+=======  ========  =====================  =====  ==================
+corner   clock     insertion (min-max)    mean   skew
+=======  ========  =====================  =====  ==================
+slow     clk       1.866-2.156 ns         1.977  0.290 ns
+slow     macros    1.143-1.651 ns         1.339  0.326-0.834 ns lead
+slow     clk_reg   1.013-1.057 ns         1.043  0.044 ns
+fast     clk       0.837-0.963 ns         0.884  0.126 ns
+fast     macros    0.496-0.719 ns         0.600  0.165-0.388 ns lead
+fast     clk_reg   0.435-0.462 ns         0.449  0.026 ns
+=======  ========  =====================  =====  ==================
+
+The macro branch spans the whole die at four lanes, so its lead over the
+registers is smaller and more spread than at two lanes. Hold repair covers
+what the lead no longer does on the macros' inputs.
+
 The insertion is set by distance and by the gates. The farthest registers lie
 about 3 mm (Manhattan) from the pin, which takes the trunk about 1.2 ns at the
 slow corner, and a gated branch adds the gate and its subtree on top. Trees
@@ -719,7 +755,9 @@ the register port's flops and fifteen chains of balanced length hold the
 core's. The
 two stages of a synchronizer are stitched one after the other, first stage then
 second, so that the first stage drives nothing but the second, and no chain
-ends on a first stage (it would then drive ``scan_out`` as well). In shift mode
+ends on a first stage (it would then drive ``scan_out`` as well). The core's
+chains hold 1,101 or 1,102 flops each at two lanes and 1,791 or 1,792 at four,
+and the register port's chain 339 at both. In shift mode
 ``test_mode`` holds both resets inactive and ``scan_en`` opens every clock
 gate. A shift simulation through every chain checks the stitching.
 
@@ -727,8 +765,9 @@ Floorplan
 ---------
 
 The block is laid out along its data flow, from the front end in the north to
-the output link in the south, with the two lanes side by side in one band
-between them. Signals may use Metal1 to Metal5. Every macro blocks Metal1 to
+the output link in the south, with the lanes side by side in bands between
+them: one band at two lanes, as described here, and two at four lanes (see
+Four-lane floorplan). Signals may use Metal1 to Metal5. Every macro blocks Metal1 to
 Metal4, and Metal5 runs east-west, so a signal can cross a macro only
 east-west on Metal5. North-south traffic therefore runs in a spine 150 um wide
 down the middle of the block, which no macro enters. The floorplan as built is
@@ -797,9 +836,10 @@ Nothing pulls the two register stages toward the edges, because every place on
 the line between the pins gives the same wire length, so each stage is kept in
 a pocket at its end of the band for the first placements. Every functional
 port of the block has a buffer, which also gives hold repair a cell to work on
-at the pass-through inputs. The clocks, ``scan_en`` and ``test_mode`` have
-none. ``scan_en`` drives the root of its own buffer tree directly and
-``test_mode`` is held constant in both modes. The budgets of 4.0 ns in and out leave
+at the pass-through inputs. ``scan_en`` and ``test_mode`` each drive one
+buffer placed beside the pin (``sg13g2_buf_8`` and ``sg13g2_buf_4``), which
+drives the rest, so that each pin loads the chip with one cell input. The
+clocks have no buffer at their pins. The budgets of 4.0 ns in and out leave
 8.0 - 4.0 - 0.24 - 0.32 = 3.44 ns from the west pins to the first stage, and
 about as much from the second stage to the east pins, so the stages sit at the
 edges and the 2.7 mm between them is one buffered cycle of ``clk``.
@@ -814,12 +854,13 @@ floorplan is made before the scan swap::
 
     U = A_cells / (W_core x H_core - A_macros_with_halos)
 
-The core keeps an aspect ratio of 1.6, and its width and height are rounded
-down to whole site pairs and rows::
+The core keeps an aspect ratio of 1.6. Its width is rounded down to whole site
+pairs first, and the height is then taken from the rounded width and rounded
+down to whole rows::
 
     A_core = A_cells / U + A_macros_with_halos
-    W_core = sqrt(1.6 x A_core)
-    H_core = A_core / W_core
+    W_core = sqrt(1.6 x A_core), rounded
+    H_core = A_core / W_core (rounded), rounded
     die    = (W_core + 2 x 20.16 um) x (H_core + 2 x 22.68 um)
 
 For the two-lane netlist the cells take 1,928,061 um2 after the scan swap and
@@ -869,11 +910,75 @@ each band as high as its largest lane needs::
     H_lane = (532,011 / 0.60 + 392,856) / 1,545.00 = 828.2 um, 831.6 um in rows
 
 With the south band of 102.1 um, the north band keeps 260.8 um, of which the
-response macros and their halo take 239.8 um. The input unit, correlator and
-reciprocal unit would then sit beside the macros, in the 1,789 um of the north
-band that they leave free, rather than below them as at two lanes. At release
-1.0's lane area the same derivation gave 3,460.80 x 2,181.06 um (7.548 mm2),
-over the 7 mm2 that the chip allows. No four-lane layout has been made.
+response macros and their halo take 239.8 um. At release 1.0's lane area the
+same derivation gave 3,460.80 x 2,181.06 um (7.548 mm2), over the 7 mm2 that
+the chip allows. The four-lane outline was fixed from this derivation at the
+four-lane RTL freeze, as 6,750 sites and 536 rows with lane bands of 220 rows,
+and it is kept whatever the netlist's area later is.
+
+Four-lane floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The four-lane block keeps the two-lane block's rules (macros at the core's
+outer edges with their pins facing the logic, a 150 um spine that no macro
+enters, the south band free of macros, every macro with a 20 um halo) and
+stacks two lane bands instead of one.
+
+=============  ==========  ===========================================================
+band           height      contents
+=============  ==========  ===========================================================
+north          260.8 um    The response macros in the north-west and north-east
+                           corners, pins south. The input unit, correlator and
+                           reciprocal unit fill the 1,829 um between them, above the
+                           spine, and the 21 um of rows below each macro.
+upper lanes    831.6 um    Lane 0 west of the spine, lane 1 east of it, each laid out
+                           as at two lanes: banks at the top of the band at the outer
+                           edge, the store at the bottom.
+lower lanes    831.6 um    Lanes 2 and 3 in the same way.
+south          102.1 um    As at two lanes: the pass-through, the output unit and the
+                           register port, with the output link, register port, clock,
+                           reset and test pins on the south edge.
+=============  ==========  ===========================================================
+
+At two lanes the north band leaves 134.5 um below the response macros for the
+correlator. At four lanes it leaves 21 um, so the macros move to the corners,
+and the correlator, with the coefficient-bus queue and bus stage, sits in the
+middle of the band. Both buses then start directly above the spine. Below
+each response macro stands bank 1 of lane 0 or lane 1. Between the two halos
+lie five whole rows (18.9 um), which the
+response macro's pins face. The wrapper's capture registers are placed in
+those rows next to the pins, and the read data run east or west along them on
+Metal3, or on Metal5 once they have left the macro's edge.
+
+The coefficient write bus (58 bits and a valid and a ready for each lane) and
+the matched-filter bus (48 bits, its control and a valid, ready and abort for
+each lane) run down the spine on Metal2 and Metal4 and turn east or west into
+each lane along the lane's channels on Metal3 and Metal5. Each bus is
+registered once at its source (the bus stage in the correlator and the
+matched-filter output of the input unit) and once in the lane (the bank
+controller's accumulate stage and the waiting area). A lane's readies are
+decoded from its own registers in a gate or two. The longest runs, to the
+registers of lane 2 or 3 beside their banks and their store, are about 1.3 to
+1.6 mm down the spine and up to 0.9 mm across the lane, one cycle of ``clk``
+with no further stage. The bank handshakes between the correlator and each lane
+(``bank_claim``, ``bank_complete``, ``bank_abort``, ``bank_empty``) and the
+waiting area's ``wait_free`` and ``field_lost`` follow the same route. Every
+layout stage reports the worst setup slack lane by lane between each lane's
+registers and those of the bus stage and of the input unit, which covers all
+of these signals, in both directions (``*.bus.rpt``). At global routing of the
+first layout on the frozen four-lane outline the least was +1.15 ns, on
+lane 3's coefficient ready (run record *Four-lane floorplan*).
+
+The pass-through stays in the south band with its pins at the same height on
+the west and east edges, as at two lanes. A corridor between the two lane
+bands would need height that the derivation does not have, and at the
+block's edges the stores of lanes 0 and 1 meet the banks of lanes 2 and 3, so
+it would be closed there. The output queues of the upper lanes reach the output
+unit down the spine. A write-back strip is kept at each of the four stores as
+at two lanes. Rev B does not use the strips, since its change keeps every
+placed cell where it is and puts its gates on free sites beside each lane's
+write-back registers. The strips stay as spare room for a later change near a
+store.
 
 =================================  ================================
 figure                             stacked banks, routed
@@ -886,8 +991,9 @@ gcell edges over capacity          45 (55 tracks), global routing
 router and antenna violations      0, 0
 =================================  ================================
 
-An early four-lane layout, sized for 60% starting utilization, came to
-3,264.0 x 2,060.1 um (6.72 mm2), inside the ceiling of 7 mm2 (run record
+The table above is the two-lane block's. An earlier four-lane layout, made
+before the lane count was chosen and sized for 60% starting utilization, came
+to 3,264.0 x 2,060.1 um (6.72 mm2), inside the ceiling of 7 mm2 (run record
 *First layout at four lanes*).
 
 Power grid
