@@ -9,17 +9,19 @@ include tools/tools.mk
 # A level is one revision of the block at one lane count: jd_solver and jd_solver_revb at two lanes,
 # jd_solver_lanes4 and jd_solver_lanes4_revb at four. The cell is jd_solver at every level.
 DESIGN := jd_solver
+# LANES and RESULTS follow the level. They are exported to the tools, so a make started by another
+# make for another level must not take them from its environment; a command line still sets them.
 LEVEL ?= jd_solver
 LEVELS := jd_solver jd_solver_lanes4
 ifeq ($(LEVEL),jd_solver_lanes4)
-LANES ?= 4
+LANES := 4
 else
-LANES ?= 2
+LANES := 2
 endif
 # Folders of the CI checks and early sign-off runs carry the level's suffix (none at two lanes).
 TAG := $(patsubst $(DESIGN)%,%,$(LEVEL))
 RTL_DIR ?= rtl
-RESULTS ?= build/$(LEVEL)
+RESULTS := build/$(LEVEL)
 LOGS := $(RESULTS)/logs
 SDC_FILE ?= constraints/func.sdc
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -566,7 +568,8 @@ reset-x: $(FINAL).odb
 # Antennas behind a higher metal
 # The kit's antenna deck takes a gate as protected when a diode lies anywhere on its net, even where
 # only a higher metal joins them. A stricter copy made at run time counts each layer until a diode is
-# joined, on the final GDS of both levels side by side.
+# joined, on the final GDS of both revisions, one after the other, since make signoff runs it beside
+# sign-off's own runs and a four-lane run leaves little memory for two decks.
 # In CI the check reads only the nets of the router's diodes, traced through the final GDS and written
 # with every cell on them, since the deck takes about 25 minutes on the whole GDS. It must pass on
 # those nets, fail on them without their diodes, and fail on a missing GDS.
@@ -579,10 +582,9 @@ ANTENNA_BAD := build/antenna_bad$(TAG)
 .PHONY: antenna-strict antenna-strict-bad
 antenna-strict:
 	@$(ANTENNA_CHECK) --gds $(RESULTS)/6_final.gds --work $(RESULTS)/antenna_strict \
-		> $(RESULTS)/antenna_strict.txt 2>&1 & base=$$!; \
+		> $(RESULTS)/antenna_strict.txt 2>&1; base=$$?; \
 	$(ANTENNA_CHECK) --gds $(REVB_RESULTS)/6_final.gds --work $(REVB_RESULTS)/antenna_strict \
 		> $(REVB_RESULTS)/antenna_strict.txt 2>&1; revb=$$?; \
-	wait $$base; base=$$?; \
 	cat $(RESULTS)/antenna_strict.txt $(REVB_RESULTS)/antenna_strict.txt; \
 	test $$base -eq 0 && test $$revb -eq 0
 

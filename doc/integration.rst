@@ -1,12 +1,26 @@
 Mirpur-JD integration notes
 ===========================
 
-``jd_solver`` is a flat hard block of 2,686.08 x 1,697.22 um (4.559 mm2) with
-eight SRAM macros. It is built with two lanes and solves the uplink joint
-detection for four carrier-sectors (``2 x LANES``, numbered 0 to 3), taking
-records from the antenna front end to the north and sending soft symbols to
-the demodulator to the south. It also carries the downlink chip bus from the
-modulator on its west side to the antenna interface on its east side.
+``jd_solver`` solves the uplink joint detection, taking records from the
+antenna front end to the north and sending soft symbols to the demodulator to
+the south. It also carries the downlink chip bus from the modulator on its west
+side to the antenna interface on its east side. It is delivered as two flat
+hard blocks built from the same RTL:
+
+====================  =====  ===============  ===========================  ======
+level                 lanes  carrier-sectors  outline                      macros
+====================  =====  ===============  ===========================  ======
+``jd_solver_lanes4``  4      8 (0 to 7)       3,280.32 x 2,071.44 um,      14
+                                              6.795 mm2
+``jd_solver``         2      4 (0 to 3)       2,686.08 x 1,697.22 um,      8
+                                              4.559 mm2
+====================  =====  ===============  ===========================  ======
+
+The chip's eight carrier-sectors take the four-lane block, whose own figures
+are in the section Four-lane block below. Both blocks have the same ports,
+clocks, modes, port budgets, reset and scan scheme, layers, supply scheme and
+hand-off views, and the rest of this document describes them with the
+two-lane block's figures.
 
 Two revisions are delivered, the base revision ``jd_solver`` and rev B
 ``jd_solver_revb``. They have the same outline, pins and port timing, and
@@ -21,6 +35,95 @@ of commit cef4823: one ``make signoff`` from an empty build folder, followed by
 1.1 recovered area in the lanes at unchanged function and keeps release 1.0's
 outline, pins, supply pins and port timing. Each table or paragraph names the
 run where it uses it, so the figures can be checked against a later one.
+
+Four-lane block
+---------------
+
+``jd_solver_lanes4`` and its rev B ``jd_solver_lanes4_revb`` have the same
+ports as the two-lane block, on the same edges and layers, with the same
+budgets. Only the positions along the edges differ, since the outline is
+larger. The figures here come from the development sign-off run of the
+third four-lane layout (run record *Four-lane floorplan*), in which the base
+revision passed every check, and from ``make clock-skew``, ``make scan-sim``
+and ``make pin-table`` on that layout. ``make handoff LEVEL=jd_solver_lanes4``
+and ``make handoff-revb LEVEL=jd_solver_lanes4`` build its views, named after
+the level.
+
+The pins, from the hand-off LEF (``make pin-table LEVEL=jd_solver_lanes4``):
+
+=====  ======  =================  ====  ==================
+edge   layer   port               pins  span (um)
+=====  ======  =================  ====  ==================
+north  Metal4  ``fe_data``        48    1575.84 to 1620.96
+north  Metal4  ``fe_sop``         1     1621.92
+north  Metal4  ``fe_valid``       1     1659.36
+north  Metal4  ``fe_ready``       1     1663.20
+south  Metal4  ``scan_in``        16    40.80 to 3239.52
+south  Metal4  ``dm_valid``       1     1572.96
+south  Metal4  ``dm_ready``       1     1573.92
+south  Metal4  ``dm_data``        48    1574.88 to 1620.00
+south  Metal4  ``clk``            1     1620.96
+south  Metal4  ``scan_en``        1     1657.44
+south  Metal4  ``rst_n``          1     1658.40
+south  Metal4  ``test_mode``      1     1659.36
+south  Metal4  ``reg_rdata``      32    1660.32 to 2037.60
+south  Metal4  ``reg_wdata``      32    1667.04 to 2017.44
+south  Metal4  ``rst_reg_n``      1     1798.56
+south  Metal4  ``clk_reg``        1     1836.96
+south  Metal4  ``scan_out``       16    1928.16 to 2177.76
+south  Metal4  ``reg_we``         1     1976.16
+south  Metal4  ``reg_addr``       16    1988.64 to 2038.56
+south  Metal4  ``reg_req``        1     2018.40
+south  Metal4  ``reg_ack``        1     2039.52
+west   Metal3  ``dl_west_data``   192   33.60 to 113.82
+west   Metal3  ``dl_west_valid``  1     114.24
+east   Metal3  ``dl_east_data``   192   33.60 to 113.82
+east   Metal3  ``dl_east_valid``  1     114.24
+=====  ======  =================  ====  ==================
+
+===  =========  ======  ==========  ==========  ================  ================
+net  layer      straps  width (um)  pitch (um)  centres, x (um)   span, y (um)
+===  =========  ======  ==========  ==========  ================  ================
+VDD  TopMetal1  43      2.20        75.60       71.56 to 3246.76  22.46 to 2048.98
+VSS  TopMetal1  43      2.20        75.60       33.76 to 3208.96  22.05 to 2049.39
+===  =========  ======  ==========  ==========  ================  ================
+
+The supply straps run north-south across the whole block on TopMetal1, as
+at two lanes, and should be joined from TopMetal2 at both ends or more often.
+
+Clock insertion to the registers, midway between early and late arrival
+(``make clock-skew``), and the 14 macros' clock pins, which a branch of their
+own clocks ahead of the registers:
+
+=======  ========  =========  ==========================  =========  ========
+corner   clock     registers  insertion min, mean, max    skew (ns)  at ports
+=======  ========  =========  ==========================  =========  ========
+slow     clk       26,873     1.866, 1.977, 2.156 ns      0.290      571
+slow     clk_reg   339        1.013, 1.043, 1.057 ns      0.044      180
+slow     macros    16 pins    1.143, 1.339, 1.651 ns      0.508
+fast     clk       26,873     0.837, 0.884, 0.963 ns      0.126      571
+fast     clk_reg   339        0.435, 0.449, 0.462 ns      0.026      180
+fast     macros    16 pins    0.496, 0.600, 0.719 ns      0.223
+=======  ========  =========  ==========================  =========  ========
+
+Sign-off's clock check gives the mean arrival of ``clk`` as 2.151 ns at the
+slow corner, 1.384 ns at the typical one and 0.947 ns at the fast one, with
+every register at a port within 0.142, 0.110 and 0.091 ns of it, and
+``clk_reg``'s as 1.094, 0.691 and 0.464 ns, within 0.039 ns.
+
+Every flop is a scan flop, 27,212 in all. Chains 0 to 14 hold 1,791 or 1,792
+flops on ``clk``, and chain 15 the register port's 339 on ``clk_reg``. A shift
+through every chain of the final netlist passed (``make scan-sim``).
+``scan_en`` and ``test_mode`` each drive one buffer beside their pins.
+
+In that run the block met setup by 0.219 ns at the slow corner (the
+reciprocal unit's denominator) and hold by 0.036 ns at the fast corner, and
+shift mode by 4.854 ns and 0.036 ns. The workload drew 141.3 mW in
+functional mode at the typical corner, and the static drop was 6.98 mV on VDD
+and 6.96 mV on VSS (0.58% of 1.2 V), with the supply fed at both ends of all 43
+straps of each net. Rev B adds 148 cells (one AND gate on each of the 32
+iterate bits of each lane and their enable buffers) and moves none, and its
+routed netlist was proved equal to its patched RTL.
 
 Ports and edges
 ---------------

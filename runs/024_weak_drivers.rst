@@ -35,14 +35,14 @@ The flow now sets a transition limit of 0.6 ns on the whole design with its
 constraints at every stage. The hand-off views and sign-off read the
 constraint files without it.
 
-===========  ==========  ==========  ===========  ===============
-limit        placement   tree        global route cell area, GR
-===========  ==========  ==========  ===========  ===============
-none         +0.485      +0.761      +0.735       (release 1.1)
-0.5 ns       +0.478      +0.889      +0.329       +4.8%
-0.6 ns       +0.490      +0.940      +0.826       +3.3%
-0.75 ns      +0.402      +1.058      +0.810       +1.8%
-===========  ==========  ==========  ===========  ===============
+===========  ==========  ==========  ============  ===============
+limit        placement   tree        global route  cell area, GR
+===========  ==========  ==========  ============  ===============
+none         +0.485      +0.761      +0.735        (release 1.1)
+0.5 ns       +0.478      +0.889      +0.329        +4.8%
+0.6 ns       +0.490      +0.940      +0.826        +3.3%
+0.75 ns      +0.402      +1.058      +0.810        +1.8%
+===========  ==========  ==========  ============  ===============
 
 At 0.5 ns the repair at global routing took back its own setup repair
 (``RSZ-9930``). The 0.6 ns layout was routed (no router or antenna
