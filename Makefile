@@ -396,10 +396,11 @@ MODES := func shift
 # The two-lane steps and the four-lane ones run side by side, each level in a make of its own at the
 # pinned thread count; a level's steps run in turn.
 CI_STEPS := lint model-check signoff-ci lanes-test ci-flow check-flow-bad ci-equiv ci-early check-floorplan \
-	check-floorplan-bad scan-sim reset-x antenna-strict-bad current-density-bad lane-area-bad revb-equiv ci-early-revb \
-	scan-sim-revb
+	check-floorplan-bad scan-sim reset-x current-density-bad lane-area-bad revb-equiv ci-early-revb scan-sim-revb
 # At four lanes sign-off's bench runs without coverage and mutants, which the two-lane level runs.
-CI_STEPS_LANES4 := signoff-ci ci-flow ci-equiv ci-early check-floorplan scan-sim revb scan-sim-revb
+# The strict antenna check's bad input is cut from the router's diodes, which only the four-lane layout
+# has since every constant input got its own tie cell.
+CI_STEPS_LANES4 := signoff-ci ci-flow ci-equiv ci-early check-floorplan scan-sim antenna-strict-bad revb scan-sim-revb
 
 # Rev B's patched sources are shared by both levels, so they are made once before the levels start.
 ci:
@@ -660,7 +661,7 @@ drc-extra:
 # fails otherwise.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
-SIGNOFF_OWN := revb-equiv ci-equiv utilization clock-skew worst-paths current-density scan-sim reset-x lanes-test \
+SIGNOFF_OWN := revb-equiv ci-equiv utilization clock-skew worst-paths current-density scan-sim scan-sim-revb reset-x lanes-test \
 	check-floorplan
 
 .PHONY: signoff signoff-level signoff-base signoff-revb

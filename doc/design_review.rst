@@ -345,7 +345,7 @@ yet in the specification.
        following the same route, and the bus report covers every path
        between a lane's registers and the bus stage or the input unit, both
        ways.
-     - ``*.bus.rpt`` at every layout stage (least +1.868 ns at global
+     - ``*.bus.rpt`` at every layout stage (least +1.800 ns at global
        routing); sign-off's slack.
    * - R37
      - Dividing the core area by the unrounded width gives 2,025.58 um, 535

@@ -64,8 +64,31 @@ remove_fillers
 global_route -start_incremental
 
 # Gates between each iterate register and its former loads
-# The register's scan path (SCD of the next flop in the chain) stays on the register's own net, so the
-# chains are the base revision's.
+# The register's scan path (SCD of the next flop in the chain) must stay ungated, so that the chains
+# are the base revision's. Where hold repair put buffers, delay cells or an inverter pair in front of
+# that SCD, the SCD gets a cell of its own on the register's net instead, a delay cell or an inverter
+# as the path's polarity asks, and everything else goes behind the gate.
+proc scan_inputs {net inverted} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend found [list $iterm $inverted]
+        } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                    lappend found {*}[scan_inputs [$other getNet] [expr {$inverted ^ [string match sg13g2_inv* $master]}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set scan_delay [$db findMaster sg13g2_dlygate4sd3_1]
+set scan_inverter [$db findMaster sg13g2_inv_1]
 set touched_nets {}
 foreach lane [lsort -integer [dict keys $iterate_nets]] {
     set nets [dict get $iterate_nets $lane]
@@ -87,6 +110,10 @@ foreach lane [lsort -integer [dict keys $iterate_nets]] {
         if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
             error "[$net getName]: unexpected driver or loads"
         }
+        set deep_scan {}
+        foreach found [scan_inputs $net 0] {
+            if {[[lindex $found 0] getNet] ne $net} { lappend deep_scan $found }
+        }
 
         set gate [odb::dbInst_create $block $gate_master revb_lane${lane}_gate_${part}_${bit}]
         set gated_net [odb::dbNet_create $block revb_lane${lane}_iterate_${part}_${bit}]
@@ -103,6 +130,24 @@ foreach lane [lsort -integer [dict keys $iterate_nets]] {
         $gate setPlacementStatus PLACED
         lappend enable_sinks [list [$gate findITerm B] $x $y]
         lappend touched_nets $net
+
+        set count 0
+        foreach found $deep_scan {
+            lassign $found scan_pin inverted
+            set master [expr {$inverted ? $scan_inverter : $scan_delay}]
+            set name revb_lane${lane}_scan_${part}_${bit}_$count
+            set cell [odb::dbInst_create $block $master $name]
+            set cell_net [odb::dbNet_create $block ${name}_net]
+            lappend touched_nets [$scan_pin getNet]
+            $scan_pin disconnect
+            $scan_pin connect $cell_net
+            [$cell findITerm A] connect $net
+            [$cell findITerm [expr {$inverted ? "Y" : "X"}]] connect $cell_net
+            lassign [[$scan_pin getInst] getLocation] sx sy
+            $cell setLocation $sx $sy
+            $cell setPlacementStatus PLACED
+            incr count
+        }
     }
 
     # wb_active fans out to 32 gates, so it gets a buffer tree within the fanout limit. The register

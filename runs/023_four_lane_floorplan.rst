@@ -128,6 +128,7 @@ hold, fast, flow's timing       +0.066 ns         +0.039 ns
 gcell edges over capacity       1,536             104
 two lanes, the same             138               70
 router violations               0                 0
+least bus slack, global route   +1.868 ns         +1.800 ns
 ==============================  ================  ================
 
 The congestion map below (``make congestion-map``, third layout) marks in yellow to red
@@ -136,5 +137,33 @@ macros in grey.
 
 .. image:: ../doc/congestion_lanes4.png
 
-Not checked here: a whole sign-off run of rev B at four lanes (see the run
-record *Four-lane sign-off*).
+Sign-off of the third layout
+----------------------------
+
+A whole sign-off run of the base revision on the third layout (``make
+signoff-base LEVEL=jd_solver_lanes4 SIGNOFF_ARGS=--record``, in the working
+folder rather than a clean build) passed every check in 45 minutes:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+           slew/func/slow_1p08V_125C: 0 pins over; worst u_correlator.u_buffer.g_macro[1].u_macro.u_macro/B_ADDR[7] 0.3136 ns (at most 0.5952)
+   PASS  slack        39 of 39 items passed
+           setup/func/slow_1p08V_125C 0.21905 ns, u_correlator.u_reciprocal.entry_index[3]$_DFFE_PP0P_/Q to u_correlator.u_reciprocal.denominator[31]$_DFFE_PP_/D
+           hold/func/fast_1p32V_m40C 0.036332 ns, scan_in[4] to u_correlator.g_diagonal[3].g_block[3].value[3]$_DFF_P_/SCD
+   PASS  ir           drop/VDD 0.58158 % (at most 3), 6.98 mV
+   PASS  mutants      all 93.333 %, 28 of 30 caught; control 95 %, 19 of 20 caught
+   PASS  lvs          compared 341204 instances, 174547 nets and 610 ports
+   SIGNOFF PASS jd_solver_lanes4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst setup path is now the reciprocal unit's selection of a loaded
+diagonal entry and its adder chain into the denominator, with 7.2 ns of
+logic and no wire longer than about 0.1 pF. The run drew 141.3 mW on the
+workload and placed 173,463 cells (135,759 synthesized). Rev B on the same
+layout added 148 cells and moved none, and a run of the checks that give the
+recorded figures (bench, size, placement, routing, slack, power, constrained,
+exceptions, goals) passed with the same worst setup path and +0.036 ns of
+hold. Both four-lane levels' figures were written to ``runs/signoff.csv``.
+
+Not checked here: a whole sign-off run of rev B at four lanes, which the
+release run makes.

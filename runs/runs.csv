@@ -36,3 +36,9 @@ bench four lanes RTL,Bench time at four lanes,4,bench,,,,,,
 bench four lanes synthesized netlist,Bench time at four lanes,4,gatesim,,,,,,
 mutants two lanes,Bench time at four lanes,2,mutants,,,,,,
 mutants four lanes,Bench time at four lanes,4,mutants,,,,,,
+four lanes first layout,Four-lane floorplan,4,sign-off layout and timing,0.453,0.000,0.057,548,0,6794986
+four lanes slew limit,Four-lane floorplan,4,final database,0.619,0.000,0.066,1536,0,6794986
+four lanes tie cells,Four-lane floorplan,4,sign-off,0.219,0.000,0.036,104,0,6794986
+four lanes tie cells rev B,Four-lane floorplan,4,sign-off timing,0.219,0.000,0.036,104,0,6794986
+two lanes slew limit and tie cells,Weak drivers after repair,2,sign-off timing,0.844,0.000,0.070,70,0,4558869
+two lanes slew limit and tie cells rev B,Weak drivers after repair,2,sign-off timing,0.846,0.000,0.070,70,0,4558869
