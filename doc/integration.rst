@@ -121,9 +121,10 @@ reciprocal unit's denominator) and hold by 0.036 ns at the fast corner, and
 shift mode by 4.854 ns and 0.036 ns. The workload drew 141.3 mW in
 functional mode at the typical corner, and the static drop was 6.98 mV on VDD
 and 6.96 mV on VSS (0.58% of 1.2 V), with the supply fed at both ends of all 43
-straps of each net. Rev B adds 148 cells (one AND gate on each of the 32
-iterate bits of each lane and their enable buffers) and moves none, and its
-routed netlist was proved equal to its patched RTL.
+straps of each net. Rev B adds 176 cells (one AND gate on each of the 32
+iterate bits of each lane, their enable buffers and 28 cells that keep the
+scan chains ungated) and moves none, and its routed netlist was proved equal
+to its patched RTL.
 
 Ports and edges
 ---------------
@@ -469,13 +470,20 @@ Rev B
 Rev B is a change order applied as an ECO on the base revision's routed
 database. In every sweep the write-back forces the iterate of a code whose mask
 copy bit is 0 to zero before it reaches the store and the window. The output
-flag is unchanged (see the specification, section Sweeps). The ECO added 74
-cells (one AND gate per iterate bit, 32 a lane, and five buffers a lane) beside
-the write-back registers, moved none and kept ports, pins, grid, placement and
-clock tree.
+flag is unchanged (see the specification, section Sweeps). The ECO adds one
+AND gate per iterate bit (32 a lane) and a buffer tree for each lane's enable
+beside the write-back registers, moves no cell and keeps ports, pins, grid,
+placement and clock tree. Where hold repair had put buffers, delay cells or an
+inverter pair between an iterate register and the scan input of the next flop
+in its chain, that scan input gets a delay cell or an inverter of its own on
+the register's output, so every chain stays whole and ungated in shift mode.
+The ECO now adds 80 cells at two lanes and 176 at four. The earlier ECO of
+releases 1.0 and 1.1 (74 cells) gated those buffers too, which cut rev B's
+chains in shift mode while ``wb_active`` was 0 (run record *Four-lane
+sign-off*); the views of those releases carry that fault.
 
-The views of the two revisions, built from the layouts of the release sign-off
-run, compare as follows.
+The views of the two revisions of release 1.1, built from the layouts of its
+sign-off run, compare as follows.
 
 =======  ======================================================================
 view     rev B against the base revision
