@@ -155,3 +155,29 @@ What was not measured
 
 The clip was compared with the whole GDS on the base revision's layouts of
 commits 13fba59 and 5e5017b, not on rev B's, which the step does not read.
+
+Both lane counts
+----------------
+
+``make ci`` now runs the two-lane steps and the four-lane steps side by side,
+each in a make of its own on eight threads. ``.ci/run`` in a fresh clone of
+commit 72d75b0 with an empty HOME passed both in 14 min 43 s (883 s of
+steps), on a machine shared with two rev B sign-off runs, so no idle time was
+measured. Step times in seconds:
+
+=====================  ====  =====================  ====
+two lanes              s     four lanes             s
+=====================  ====  =====================  ====
+signoff-ci             391   signoff-ci (bench)     52
+ci-flow                192   ci-flow                327
+ci-early               75    ci-early               125
+ci-early-revb          87    ci-equiv               88
+revb-equiv             53    revb                   68
+lanes-test             23    antenna-strict-bad     40
+check-flow-bad         15    scan-sim               21
+the other ten          47    the other three        49
+=====================  ====  =====================  ====
+
+The four-lane steps took 750 s and the two-lane ones set the total. The two
+earlier runs of the new CI failed and are described in the run record
+*Four-lane sign-off*. Not measured: the whole CI alone on the machine.

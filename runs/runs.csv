@@ -42,3 +42,6 @@ four lanes tie cells,Four-lane floorplan,4,sign-off,0.219,0.000,0.036,104,0,6794
 four lanes tie cells rev B,Four-lane floorplan,4,sign-off timing,0.219,0.000,0.036,104,0,6794986
 two lanes slew limit and tie cells,Weak drivers after repair,2,sign-off timing,0.844,0.000,0.070,70,0,4558869
 two lanes slew limit and tie cells rev B,Weak drivers after repair,2,sign-off timing,0.846,0.000,0.070,70,0,4558869
+release 2.0 candidate two lanes,Four-lane sign-off,2,sign-off,0.844,0.000,0.070,70,0,4558869
+release 2.0 candidate two lanes rev B,Four-lane sign-off,2,sign-off,0.846,0.000,0.070,70,0,4558869
+release 2.0 candidate four lanes rev B,Four-lane sign-off,4,sign-off (equiv undecided),0.219,0.000,0.036,104,0,6794986

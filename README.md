@@ -1,137 +1,143 @@
 # Mirpur-JD
 
 Mirpur-JD is the uplink joint-detection solver of a TD-SCDMA base-station
-baseband chip, implemented as one flat block in IHP SG13G2 at 125 MHz. It forms
-the block-Toeplitz correlation system of each burst from the combined code and
-channel responses of eight antennas, loads its diagonal, and solves the 352
-unknowns of each data field with four Gauss-Seidel sweeps. The soft symbols of
-the final sweep leave on a 48-bit output link. The block also carries the
-chip's 193-bit downlink bus through two register stages. It is built with two
-sweep lanes (`LANES = 2`), so it serves four carrier-sectors with eight SRAM
-macros. Two revisions are delivered: the base revision `jd_solver` and rev B
-(`jd_solver_revb`), a change order applied as an ECO on the routed database.
+baseband chip, implemented as one flat block in IHP SG13G2 at 125 MHz. The
+chip uses it with four sweep lanes (`jd_solver_lanes4`): one block of
+3,280.32 x 2,071.44 um (6.795 mm2) with 14 SRAM macros that serves the eight
+carrier-sectors of the site. For each burst it forms the block-Toeplitz
+correlation system from the combined code and channel responses of eight
+antennas, loads its diagonal, and solves the 352 unknowns of each data field
+with four Gauss-Seidel sweeps. The soft symbols of the final sweep leave on a
+48-bit output link. The block also carries the chip's 193-bit downlink bus
+through two register stages. Each block is delivered in two revisions: the
+base revision and rev B (`jd_solver_lanes4_revb`), a change order applied as
+an ECO on the routed database. The same RTL built with two lanes
+(`jd_solver`, `jd_solver_revb`, 4.559 mm2, eight macros, four
+carrier-sectors) was released first and stays signed off.
 
-![Placed layout of jd_solver](doc/layout.jpg)
+![Placed layout of jd_solver_lanes4](doc/layout_lanes4.jpg)
 
-The picture shows the placed cells and macros of the base revision (north:
-response buffers; east and west edges: each lane's coefficient banks and, lower,
-its iterate store; south band: output unit, register port and the pass-through).
-It is made by `make picture` (`build/jd_solver/jd_solver.jpg`, copied here).
+The picture shows the placed four-lane block (north corners: response
+buffers; between them the input unit, correlator and reciprocal unit; east and
+west edges: each lane's coefficient banks and, lower in its band, its iterate
+store, with lanes 0 and 1 in the upper band and 2 and 3 in the lower; south
+band: output unit, register port and the pass-through). It is made by
+`make picture LEVEL=jd_solver_lanes4`. The two-lane block's picture, from the clean run of commit 7158051, is
+`doc/layout.jpg`.
 
 ## Status
 
-Release 1.1: the lane area recovery, at unchanged function. A lane's cell area
-came down from 644,215 to 528,941 um2 (17.9%), so that the specification's
-outline derivation gives a four-lane die of 6.795 mm2 (3,280.32 x 2,071.44 um)
-against 7.548 mm2 before, under the 6.9 mm2 aimed at. The window holds three
-symbols instead of four and the coefficient cache one row instead of two (run
-record "Lane area recovery"; specification, section Schedules). The released
-block keeps release 1.0's outline, bands and pins.
+Release 2.0 is the four-lane block, both revisions, beside the two-lane
+block of releases 1.0 and 1.1, which stays signed off. The four levels are
+`jd_solver_lanes4`, `jd_solver_lanes4_revb`, `jd_solver` and
+`jd_solver_revb`; `make signoff` builds and judges all four, and `make
+release` applies the release bars to all four.
 
-Both revisions are signed off at commit cef4823, from which release 1.1
-builds. In a fresh clone of that commit with an empty build folder and the
-locked limits beside it, `make signoff` rebuilt both revisions and their
-hand-off views in 55 minutes and gave SIGNOFF PASS for the base revision
-`jd_solver` (30 checks) and for rev B `jd_solver_revb` (31 checks), lock and
-record included. Rev B's ECO added 74 cells and moved none, and its routed
-netlist was proved equal to its patched RTL. The project's own checks in that
-run passed: strict antennas and current density on both layouts, equivalence of
-the base netlist, scan shift, reset from X, LANES = 3 and 4, floorplan,
-utilization, clock skew and the worst paths by group. `make release` on the
-same clone and commit then gave SIGNOFF PASS under the release bars for both
-levels (30 and 31 checks) in 49 minutes, on a second run after the first was
-stopped by the machine's memory limit while an extra DRC run shared it. The
-run record is "Release 1.1 sign-off" in `runs/`, and the table below comes
-from those runs unless it names another. CI (`.ci/run` in a fresh clone of cef4823, empty HOME, idle machine)
-passed its 17 steps in 11 min 34 s.
+Release 2.0 is not yet released. Each level has had a whole sign-off run on
+the layout that commit 41a8ce4 builds, but not all four in one `make signoff`
+from a clean checkout, and `make release` has not been run:
 
-Release 1.0 (two lanes of the first RTL) still builds from commit 13fba59,
-where it was signed off with setup slack +0.808 ns, 86,504 synthesized cells
-and 83.3 mW.
+| level | verdict | run |
+| --- | --- | --- |
+| `jd_solver` | SIGNOFF PASS, 30 checks, record included | `make signoff` in a fresh clone of 7158051 with an empty build folder, stopped after this level (nothing it builds has changed since) |
+| `jd_solver_revb` | SIGNOFF PASS, 31 checks | the same clone at 72d75b0, rev B rebuilt with the fixed ECO |
+| `jd_solver_lanes4` | SIGNOFF PASS, 29 checks (figures being recorded) | working folder, the layout that 19a2269 and later build |
+| `jd_solver_lanes4_revb` | 30 checks pass; equivalence undecided, listed in `signoff/pending` as a `tool:` item | the clone at 19a2269; `make revb-equiv LEVEL=jd_solver_lanes4` (eqcheck, exit 0) stands in |
 
-The signing runs use the kit's DRC deck without its extra rules
-(`[decks] extra_rules = false`, as a release of this size does too). The extra
-rules ran separately on the same layouts with `make drc-extra` and passed with
-no marker on both levels (run record "Release 1.1 sign-off").
+Sign-off's proof of four-lane rev B's final netlist against its own synthesis
+leaves 134 registers of lane 1's multiplier undecided, with twice and with
+four times the standard time-out. The same proof passes for the four-lane
+base and both two-lane levels, and eqcheck proves the four-lane rev B netlist
+equal to its patched RTL. CI (`.ci/run`, fresh clone of 72d75b0, empty HOME)
+passed both levels in 14 min 43 s, on a machine shared with sign-off runs.
 
-| target | specification | measured | run |
+The run records are "Four-lane floorplan", "Weak drivers after repair", "Bench
+time at four lanes", "Four-lane sign-off" and "CI run time" in `runs/`, and
+the table below comes from the runs named there.
+
+The four-lane block changed no RTL: the top's `LANES` comes from the define
+`JD_LANES`, which the four-lane design files set to 4. What the four-lane
+layout asked for went into the flow, at every level:
+
+- The response macros move to the north corners at four lanes, so that the
+  correlator sits above the spine, where the coefficient and matched-filter
+  buses start; both buses keep one register at each end, since every lane,
+  the lower ones too, had 1.1 ns or more on them at global routing (run
+  record "Four-lane floorplan").
+- Every net is held to 0.6 ns of slew in the flow, which removed the weak
+  drivers that repair had left on long wires (release 1.1's worst path); the
+  two-lane block's sign-off setup slack rose from +0.415 to +0.844 ns (run
+  record "Weak drivers after repair").
+- Each constant input gets a nearby tie cell before timing-driven placement.
+  The one tie net that synthesis leaves had been buffered into a tree across
+  the die that no timer saw, and sign-off found 2.9 ns of slew at its far end
+  on the second four-lane layout. Global routing's overflow against the
+  adjusted capacity fell from 1,536 to 104 gcell edges at four lanes.
+- `scan_en` and `test_mode` each drive one buffer beside their pins.
+
+| target | specification | four lanes (`jd_solver_lanes4`) | two lanes (`jd_solver`) |
 | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 3% setup uncertainty | 8.0 ns | +0.415 ns setup slack (func, slow); +3.17 ns at fast | sign-off |
-| hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.075 ns (func, fast); +0.178 ns at slow | sign-off |
-| register port clock | 20.0 ns, asynchronous | met in both modes | sign-off |
-| scan shift | 40 ns, 16 chains | +5.66 ns setup, +0.075 ns hold; all 16 chains flush | sign-off; `make scan-sim` |
-| lane field | at most 34,500 cycles | 33,125 | bench workload run |
-| correlator timeslot | at most 17,000 cycles | 16,632 | bench workload run |
-| subframe, 4 carrier-sectors x 3 timeslots | at most 625,000 cycles | 431,258 | bench workload run |
-| write-back | at most five cycles | five, asserted in every bench run | sign-off bench |
-| instances | about 100,000 | 82,255 synthesized, 97,801 placed (no fill); rev B 82,426 and 97,875 | sign-off |
-| die | under 7 mm2, about 1.6:1 | 2686.08 x 1697.22 um, 4.559 mm2, 1.583:1 (frozen) | sign-off |
-| four-lane die, derived | at most 6.9 mm2 at 60%, about 1.6:1 | 3,280.32 x 2,071.44 um, 6.795 mm2, 1.584:1 | `make outline-lanes4` |
-| starting utilization | 60% | 53.0% in the frozen outline (60.1% at release 1.0) | `make check-floorplan` |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 carry all signal wire | sign-off routing |
-| static IR drop | 3% per rail | 0.40% (4.8 mV) on the workload's 81.1 mW | sign-off |
-| full scan and clock gating | required | 16,861 scan flops in 16 chains, 325 clock gates | layout; `make scan-sim` |
-| DRC and LVS | clean | 0 markers, LVS clean; extra rules 0 markers | sign-off; `make drc-extra` |
-| antennas | clean | clean in sign-off and in the strict deck on both levels | sign-off; `make antenna-strict` |
-| supply grid current density | within the kit's DC limits | worst layer Metal1 rails at 22% of the limit | `make current-density` |
-| clock insertion and skew (slow) | for the chip | mean 1.797 ns, skew 0.282 ns | `make clock-skew` |
-| bench | coverage and mutant bars | 98.9% lines, 97.6% branches; mutants 93% all, 85% control | sign-off |
-| rev B equivalence with its RTL | proved | proved | `make revb-equiv` |
+| core clock, slow corner, 5% OCV, 3% setup uncertainty | 8.0 ns | +0.219 ns setup slack (func, slow); +3.20 ns at fast | +0.844 ns; +3.20 ns at fast |
+| hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.036 ns (fast); +0.131 ns at slow | +0.070 ns (fast); +0.124 ns at slow |
+| register port clock | 20.0 ns, asynchronous | met in both modes | met in both modes |
+| scan shift | 40 ns, 16 chains | +4.85 ns setup, +0.036 ns hold; all 16 chains flush, rev B too | +5.95 ns, +0.070 ns; all 16 chains flush, rev B too |
+| carrier-sectors served | 8 for the site | 8 | 4 |
+| lane field | at most 34,500 cycles | 33,125 | 33,125 |
+| correlator timeslot | at most 17,000 cycles | 16,632 | 16,632 |
+| subframe (3 timeslots) | at most 625,000 cycles | 465,374 (24 carrier-sectors) | 431,258 (12) |
+| instances | about 100,000 | 135,759 synthesized, 173,463 placed (no fill) | 82,255 synthesized, 102,478 placed |
+| die | under 7 mm2, about 1.6:1 | 3,280.32 x 2,071.44 um, 6.795 mm2, 1.584:1 | 2,686.08 x 1,697.22 um, 4.559 mm2, 1.583:1 |
+| starting utilization | 60% | 60.0% | 53.0% in release 1.0's frozen outline |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 |
+| static IR drop | 3% per rail | 0.58% (6.98 mV) | 0.42% (5.10 mV) |
+| power on the workload (typical) | for the chip | 141.3 mW | 82.9 mW |
+| full scan and clock gating | required | 27,212 scan flops in 16 chains | 16,861 in 16 chains |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation |
+| clock insertion and skew (slow) | for the chip | mean 1.977 ns, skew 0.290 ns | sign-off mean 2.080 ns, skew 0.258 ns |
+| bench | coverage and mutant bars | 98.9% lines, 97.6% branches; mutants 93% all, 95% control | 98.9%, 97.6%; 90%, 85% |
+| rev B | at most 300 cells added or moved, proved | 176 added, none moved; proved | 80 added, none moved; proved |
 
-Against release 1.0 (its sign-off runs), both revisions now have:
-
-| figure | release 1.0 base | release 1.0 rev B | release 1.1 base | release 1.1 rev B |
-| --- | --- | --- | --- | --- |
-| synthesized cells | 86,504 | 86,483 | 82,255 | 82,426 |
-| flops | 20,273 | 20,273 | 16,861 | 16,861 |
-| placed cells, no fill | 104,159 | 104,231 | 97,801 | 97,875 |
-| standard-cell area (um2) | 2,110,920 | 2,111,580 | 1,863,723 | 1,864,394 |
-| starting utilization | 60.1% | 60.1% | 53.0% | 53.0% |
-| power on the workload (mW) | 83.3 | 83.3 | 81.1 | 81.1 |
+Release 1.1 builds from commit cef4823 and release 1.0 from commit 13fba59;
+their figures are in the run records "Release 1.1 sign-off" and "Release
+sign-off".
 
 ## Open items and what is not checked
 
-- Nothing is pending in sign-off for either level.
-- Setup slack fell from +0.808 to +0.415 ns. The worst path is in the
-  correlator's multiplier, whose logic did not change; the placement of the
-  smaller netlist spread it differently and left two weak buffers on its first
-  nets. No repair was tried, since no target asks for more.
-- The starting utilization is 53.0%, because the outline stays the one frozen
-  at 60% from release 1.0's netlist. The 60% start is met by the four-lane
-  derivation.
-- No four-lane layout has been made. In the derived outline the north band
-  keeps only 21 um below the response macros, so the north logic would sit
-  beside them rather than below, as it does at two lanes.
-- Rev B's gates sit beside the write-back registers, not in the strip
-  reserved at each store's pin edge.
-- Five mutants of the draw survive. Two are in the changed cache and window,
-  where the locked bench can't take a better test, and stand in `tb/pending`
-  with their reasons. Three (the correlator's `chip_time`, and
-  `product_last` without reset in each lane's MACs) are in unchanged modules
-  and were survivors before (run records "Mutants and the bench runs that
-  catch them" and "Set start after a break and a second mutant draw"). Both
-  bars are met. The second draw of release 1.0 was not run again.
-- The bench's twelve runs take about 28 to 36 s against the 40 s declared, so
-  both sign-off configurations keep `patience = 2` (run record "Bench run
-  time").
-- `scan_en` and `test_mode` have no buffer at their pins. `scan_en` drives the
-  root of its buffer tree directly (0.47 pF at the typical corner).
+- Release 2.0 needs one `make signoff` of all four levels from a clean
+  checkout and `make release` on the same commit, each about three hours.
+- Sign-off's equivalence proof of `jd_solver_lanes4_revb` is undecided
+  (`signoff/pending`, a `tool:` row); eqcheck's proof against the RTL stands
+  in.
+- The four-lane block meets setup by 0.219 ns, on a path of 7.2 ns of logic in
+  the reciprocal unit (the selection of a loaded diagonal entry and its adder
+  into the denominator), not on a wire. Hold is met by 0.036 ns at the fast
+  corner, on a scan input.
+- Not run at four lanes: the extra DRC rules (`make drc-extra`), the strict
+  antenna deck on the whole GDS, `make worst-paths` and `make
+  current-density`, all of which `make signoff` or the release runs make;
+  sign-off's own DRC, LVS, antenna and drop checks passed.
+- Rev B of releases 1.0 and 1.1 cut its scan chains in shift mode while
+  `wb_active` was 0 (hold buffers in front of a chain's next flop went behind
+  the ECO's gate). The fixed ECO is in this release; the hand-off views of
+  those releases carry the fault.
+- The bench's mutant survivors (five at two lanes, three at four) are listed
+  in `tb/pending` with the reason why no run at the ports can show them.
+- CI's time alone on the machine was not measured; its last run (14 min 43
+  s) shared the machine with sign-off (run record "CI run time").
+- The two-lane block keeps release 1.0's outline, so it starts at 53.0%
+  utilization.
 - Not checked at all: crosstalk, dynamic drop, current density of signal
-  wires, and metal density (the block has no metal fill, which is left to the
-  chip).
-- Lane size is about 26,600 instances against the plan's 17,000, and the block
-  is built with two lanes. Four carrier-sectors are served, not eight, and the
-  timeslot figure is the correlator's own busy time per carrier-sector
-  (CORR_MAX). The four-lane block is a later job.
+  wires, and metal density (the blocks have no metal fill, which is left to
+  the chip).
 
 ## RTL freeze
 
 The RTL was first frozen at commit 5a7a0a3, with the outline 2686.08 x
-1697.22 um. It was changed once since, for the lane area recovery (commit
-d5813e9), because at release 1.0's lane area four lanes did not fit the chip's
-7 mm2. It is frozen again at that commit: the four-lane derivation meets its
-6.9 mm2, the unchanged bench and both sign-offs pass, and a review of the
-changed specification found no wrong result. A later RTL change needs a reason
+1697.22 um. It was changed for the lane area recovery (commit d5813e9),
+because at release 1.0's lane area four lanes did not fit the chip's 7 mm2,
+and since then only so that the top's `LANES` default comes from the define
+`JD_LANES` (commit b950fcd), which builds the same RTL at four lanes. The
+four-lane outline, 3,280.32 x 2,071.44 um, was fixed from that RTL at 60%. A later RTL change needs a reason
 from a report, a review or a failing test, and the change order lives in
 `eco/` as a patch.
 
@@ -144,19 +150,25 @@ command, which is the project's sign-off and is not part of the repository.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: lint, model checks, sign-off's RTL, bench, coverage and mutant checks, the LANES = 3 and 4 test, the full flow through detailed routing with its checks, equivalence of the routed netlist, early sign-off, floorplan, scan and reset checks, the strict antenna check on the nets of one antenna diode with and without it, the current-density check on bad inputs, the lane area and outline scripts on bad netlists, rev B's ECO and equivalence |
-| `make flow finish gds` | the base revision from RTL to GDS under `build/jd_solver/` |
+Most targets take `LEVEL=jd_solver_lanes4` for the four-lane block; without
+it they build the two-lane block. Rev B's targets follow the level.
+
+| command | what it does |
+| --- | --- |
+| `make ci` | the test command: at two lanes the lint, model checks, sign-off's RTL, bench, coverage and mutant checks, the LANES = 3 and 4 test, the full flow through detailed routing with its checks, equivalence of the routed netlist, early sign-off, floorplan, scan and reset checks, the current-density check on bad inputs, the lane area and outline scripts on bad netlists, rev B's ECO, equivalence and scan shift; beside them at four lanes sign-off's bench, the flow through detailed routing with its checks, equivalence, early sign-off, the floorplan check, scan shift on both revisions, the strict antenna check on the nets of one antenna diode with and without it, and rev B's ECO |
+| `make flow finish gds` | the base revision from RTL to GDS under `build/LEVEL/` |
 | `make revb` | rev B: patched RTL, synthesis, ECO on the routed database, GDS |
 | `make handoff`, `make handoff-revb` | hand-off views of the base revision and of rev B, each in its level's `handoff/` folder: GDS, LEF, Liberty per corner, SPEF, SDC and netlist |
 | `make pin-table` | the pin and supply tables of the integration notes, from the hand-off LEF |
-| `make signoff` | rebuilds every level with its hand-off views, runs sign-off on both revisions, the strict antenna check and the project's own checks, and puts each revision's sign-off report beside its views |
-| `make release` | sign-off's release bars on both levels, after `make signoff` |
-| `make drc-extra` | the kit's extra DRC rules on the final GDS of both levels (over an hour each) |
-| `make antenna-strict` | the stricter antenna deck on the final GDS of both levels (about 25 minutes) |
-| `make clock-skew`, `make worst-paths`, `make utilization` | clock insertion and skew, the worst path of each group, utilization as specified |
-| `make current-density` | the supply grid's segment currents from each level's last sign-off run, against the kit's DC limits |
+| `make signoff` | for both lane counts in turn: rebuilds the level and its rev B with their hand-off views, runs sign-off on both revisions, the strict antenna check and the project's own checks, and puts each revision's sign-off report beside its views |
+| `make release` | sign-off's release bars on all four levels, after `make signoff` |
+| `make drc-extra` | the kit's extra DRC rules on the final GDS of both revisions (over an hour each at two lanes) |
+| `make antenna-strict` | the stricter antenna deck on the final GDS of both revisions, one after the other |
+| `make clock-skew`, `make worst-paths`, `make utilization` | clock insertion and skew, the worst path of each group (the buses to the lanes among them), utilization as specified |
+| `make congestion-map`, `make picture` | the global router's congestion over the die, and the placed layout |
+| `make current-density` | the supply grid's segment currents from each revision's last sign-off run, against the kit's DC limits |
 | `make lane-area` | cells, flops and area of each module of lane 0, every flop counted as its scan twin, from a synthesis that keeps the lane modules apart (`build/lane_area/lane_area.txt`) |
-| `make outline-lanes4`, `make outline-lanes2` | the release synthesis at four or two lanes in a folder of its own, and the outline, lane areas and lane band that the specification's derivation gives for it (`build/jd_solver_lanes4/outline.txt`) |
+| `make outline-lanes4`, `make outline-lanes2` | the release synthesis at four or two lanes in a folder of its own, and the outline, lane areas and lane band that the specification's derivation gives for it |
 
 `build/` is a link to a cache folder on the machine where the work is done; a
 fresh checkout makes it as a plain folder.
@@ -167,11 +179,12 @@ fresh checkout makes it as a plain folder.
 | --- | --- |
 | `doc/` | the specification with floorplan and clocking, the interface, the design review, integration notes, the reference model |
 | `rtl/` | SystemVerilog of the block, one module per file |
-| `tb/` | the self-checking testbench and the LANES test |
+| `tb/` | the self-checking testbench, which reads the four-lane cases at four lanes, and the LANES test |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | the layout stages and the project's own layout checks |
 | `eco/` | rev B's RTL and testbench patches |
-| `signoff/` | sign-off configurations, the specification's locked limits, pending items |
+| `designs/` | the design files of rev B and of the four-lane levels |
+| `signoff/` | sign-off configurations of the four levels, the specification's locked limits, pending items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the tools |
