@@ -121,7 +121,7 @@ sign-off".
   the ECO's gate). The fixed ECO is in this release; the hand-off views of
   those releases carry the fault.
 - The bench's mutant survivors (five at two lanes, three at four) are listed
-  in `tb/pending` with the reason why no run at the ports can show them.
+  in `signoff/pending` (the project's own rows, without a colon) with the reason why no run at the ports can show them.
 - CI's time alone on the machine was not measured; its last run (14 min 43
   s) shared the machine with sign-off (run record "CI run time").
 - The two-lane block keeps release 1.0's outline, so it starts at 53.0%
