@@ -66,15 +66,40 @@ global_route -start_incremental
 # Gates between each iterate register and its former loads
 # The register's scan path (SCD of the next flop in the chain) must stay ungated, so that the chains
 # are the base revision's. Where hold repair put buffers, delay cells or an inverter pair in front of
-# that SCD, the SCD gets a cell of its own on the register's net instead, a delay cell or an inverter
-# as the path's polarity asks, and everything else goes behind the gate.
+# that SCD and they feed nothing else, they stay on the register's net as they are. Where such cells
+# also feed functional loads, they go behind the gate, and each SCD or scan-only cell that they feed
+# gets a cell of its own on the register's net instead, a delay cell or an inverter as the path's
+# polarity asks. No cell is left driving nothing, and none is removed.
+
+# scan_only(iterm): whether the load iterm is a buffer, delay cell or inverter whose whole fan-out
+# ends at SCD pins
+proc scan_only {iterm} {
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} { return 0 }
+    set reached 0
+    foreach other [$inst getITerms] {
+        if {![$other isOutputSignal]} continue
+        set net [$other getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { return 0 }
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            if {[[$load getMTerm] getName] eq "SCD" || [scan_only $load]} {
+                set reached 1
+            } else {
+                return 0
+            }
+        }
+    }
+    return $reached
+}
+
 proc scan_inputs {net inverted} {
     set found {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
+        if {[[$iterm getMTerm] getName] eq "SCD" || [scan_only $iterm]} {
             lappend found [list $iterm $inverted]
         } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
             foreach other [$inst getITerms] {
@@ -103,16 +128,24 @@ foreach lane [lsort -integer [dict keys $iterate_nets]] {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
-            } elseif {[[$iterm getMTerm] getName] ne "SCD"} {
+            } elseif {[[$iterm getMTerm] getName] ne "SCD" && ![scan_only $iterm]} {
                 lappend loads $iterm
             }
         }
         if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
             error "[$net getName]: unexpected driver or loads"
         }
+        # SCD pins and scan-only cells behind the loads that go behind the gate
         set deep_scan {}
-        foreach found [scan_inputs $net 0] {
-            if {[[lindex $found 0] getNet] ne $net} { lappend deep_scan $found }
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^sg13g2_(buf|dlygate|inv)} $master]} continue
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                    lappend deep_scan {*}[scan_inputs [$other getNet] [string match sg13g2_inv* $master]]
+                }
+            }
         }
 
         set gate [odb::dbInst_create $block $gate_master revb_lane${lane}_gate_${part}_${bit}]
@@ -169,6 +202,20 @@ foreach lane [lsort -integer [dict keys $iterate_nets]] {
     lappend touched_nets $enable_net $root_net
     puts "lane $lane: [llength $nets] iterate bits gated by [$enable_net getName]"
 }
+
+# No buffer, delay cell or inverter may be left driving nothing
+set idle {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0)} {
+            lappend idle [$inst getName]
+        }
+    }
+}
+if {[llength $idle]} { error "[llength $idle] cells drive nothing, such as [lrange $idle 0 4]" }
 
 # Legal places for the new cells alone
 set locked {}
