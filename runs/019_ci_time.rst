@@ -181,3 +181,32 @@ the other ten          47    the other three        49
 The four-lane steps took 750 s and the two-lane ones set the total. The two
 earlier runs of the new CI failed and are described in the run record
 *Four-lane sign-off*. Not measured: the whole CI alone on the machine.
+
+One list of open items
+----------------------
+
+Sign-off now refuses a project with both ``tb/pending`` and
+``signoff/pending``, and CI's run of commit ea8989d stopped after 364 s:
+``signoff-ci`` and ``ci-early`` gave SIGNOFF ERROR ("there are two lists of
+open items") at both lane counts. The mutant survivors moved into
+``signoff/pending`` as the project's own rows (commit e37fbd9).
+
+``.ci/run`` in a fresh clone of e37fbd9 with an empty HOME then passed both
+lane counts in 929 s (15 min 29 s), at a niceness of 15 beside a ``make
+signoff`` of all four levels, so this is again not an idle time. Step times
+in seconds:
+
+=====================  ====  =====================  ====
+two lanes              s     four lanes             s
+=====================  ====  =====================  ====
+signoff-ci             350   signoff-ci (bench)     45
+ci-flow                237   ci-flow                309
+ci-early               75    ci-early               137
+ci-early-revb          77    ci-equiv               145
+revb-equiv             50    revb                   64
+lanes-test             50    scan-sim               60
+scan-sim               21    antenna-strict-bad     38
+the other ten          68    the other two          41
+=====================  ====  =====================  ====
+
+Not measured: the whole CI alone on the machine.
