@@ -121,8 +121,8 @@ reciprocal unit's denominator) and hold by 0.036 ns at the fast corner, and
 shift mode by 4.854 ns and 0.036 ns. The workload drew 141.3 mW in
 functional mode at the typical corner, and the static drop was 6.98 mV on VDD
 and 6.96 mV on VSS (0.58% of 1.2 V), with the supply fed at both ends of all 43
-straps of each net. Rev B adds 176 cells (one AND gate on each of the 32
-iterate bits of each lane, their enable buffers and 28 cells that keep the
+straps of each net. Rev B adds 164 cells (one AND gate on each of the 32
+iterate bits of each lane, 20 enable buffers and 16 cells that keep the
 scan chains ungated) and moves none, and its routed netlist was proved equal
 to its patched RTL.
 
@@ -475,9 +475,14 @@ AND gate per iterate bit (32 a lane) and a buffer tree for each lane's enable
 beside the write-back registers, moves no cell and keeps ports, pins, grid,
 placement and clock tree. Where hold repair had put buffers, delay cells or an
 inverter pair between an iterate register and the scan input of the next flop
-in its chain, that scan input gets a delay cell or an inverter of its own on
-the register's output, so every chain stays whole and ungated in shift mode.
-The ECO now adds 80 cells at two lanes and 176 at four. The earlier ECO of
+in its chain, cells that feed only scan inputs stay on the register's output;
+where such cells also feed functional loads, they go behind the gate and each
+scan input or scan-only cell behind them gets a delay cell or an inverter of
+its own on the register's output. Every chain stays whole and ungated in shift
+mode, and no cell is left driving nothing. The ECO adds 78 cells at two lanes
+and 164 at four. Its version before commit bec4736 (80 and 176 cells) also
+moved scan-only buffers behind the gate and left them driving nothing, two at
+two lanes and thirteen at four (run record *Release 2.0 sign-off*). The earlier ECO of
 releases 1.0 and 1.1 (74 cells) gated those buffers too, which cut rev B's
 chains in shift mode while ``wb_active`` was 0 (run record *Four-lane
 sign-off*); the views of those releases carry that fault.

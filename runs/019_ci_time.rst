@@ -209,4 +209,7 @@ scan-sim               21    antenna-strict-bad     38
 the other ten          68    the other two          41
 =====================  ====  =====================  ====
 
+Commit 433e5ae, with rev B's changed ECO, passed the same way in 866 s, also
+at a niceness of 15 beside ``make signoff``.
+
 Not measured: the whole CI alone on the machine.
