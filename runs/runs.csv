@@ -45,3 +45,8 @@ two lanes slew limit and tie cells rev B,Weak drivers after repair,2,sign-off ti
 release 2.0 candidate two lanes,Four-lane sign-off,2,sign-off,0.844,0.000,0.070,70,0,4558869
 release 2.0 candidate two lanes rev B,Four-lane sign-off,2,sign-off,0.846,0.000,0.070,70,0,4558869
 release 2.0 candidate four lanes rev B,Four-lane sign-off,4,sign-off (equiv undecided),0.219,0.000,0.036,104,0,6794986
+release 2.0 e37fbd9 two lanes rev B (idle cells),Release 2.0 sign-off,2,worst paths (annotation failed),,,,,,4558869
+release 2.0 433e5ae two lanes,Release 2.0 sign-off,2,sign-off,0.844,0.000,0.070,70,0,4558869
+release 2.0 433e5ae two lanes rev B,Release 2.0 sign-off,2,sign-off,0.847,0.000,0.070,70,0,4558869
+release 2.0 433e5ae four lanes,Release 2.0 sign-off,4,sign-off,0.219,0.000,0.036,104,0,6794986
+release 2.0 433e5ae four lanes rev B,Release 2.0 sign-off,4,sign-off (equiv undecided),0.219,0.000,0.036,104,0,6794986

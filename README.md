@@ -33,27 +33,39 @@ block of releases 1.0 and 1.1, which stays signed off. The four levels are
 `jd_solver_revb`; `make signoff` builds and judges all four, and `make
 release` applies the release bars to all four.
 
-Release 2.0 is not yet released. Each level has had a whole sign-off run on
-the layout that commit 41a8ce4 builds, but not all four in one `make signoff`
-from a clean checkout, and `make release` has not been run:
+Release 2.0 is not yet released. One `make signoff` of all four levels ran
+from a fresh clone of commit 433e5ae with an empty build folder (run record
+"Release 2.0 sign-off"); `make release` has not been run on that commit.
 
-| level | verdict | run |
-| --- | --- | --- |
-| `jd_solver` | SIGNOFF PASS, 30 checks, record included | `make signoff` in a fresh clone of 7158051 with an empty build folder, stopped after this level (nothing it builds has changed since) |
-| `jd_solver_revb` | SIGNOFF PASS, 31 checks | the same clone at 72d75b0, rev B rebuilt with the fixed ECO |
-| `jd_solver_lanes4` | SIGNOFF PASS, 29 checks (figures being recorded) | working folder, the layout that 19a2269 and later build |
-| `jd_solver_lanes4_revb` | 30 checks pass; equivalence undecided, listed in `signoff/pending` as a `tool:` item | the clone at 19a2269; `make revb-equiv LEVEL=jd_solver_lanes4` (eqcheck, exit 0) stands in |
+| level | verdict in that run |
+| --- | --- |
+| `jd_solver` | SIGNOFF PASS, 30 checks, record included |
+| `jd_solver_revb` | SIGNOFF PASS, 31 checks |
+| `jd_solver_lanes4` | SIGNOFF PASS, 30 checks, record included |
+| `jd_solver_lanes4_revb` | SIGNOFF OPEN: 30 checks pass; `equiv` is open on a `tool:` row of `signoff/pending` |
+
+In the same run every project check passed at both lane counts: scan shift
+through all 16 chains of both revisions, the four-state reset simulation, the
+LANES = 3 and 4 runs, eqcheck of the routed netlists and of rev B against its
+patched RTL, the floorplan and starting utilization, clock insertion and
+skew, the worst paths by group, current density and the strict antenna deck
+on each final GDS.
 
 Sign-off's proof of four-lane rev B's final netlist against its own synthesis
-leaves 134 registers of lane 1's multiplier undecided, with twice and with
-four times the standard time-out. The same proof passes for the four-lane
-base and both two-lane levels, and eqcheck proves the four-lane rev B netlist
-equal to its patched RTL. CI (`.ci/run`, fresh clone of 72d75b0, empty HOME)
-passed both levels in 14 min 43 s, on a machine shared with sign-off runs.
+leaves 134 registers of lane 1's multiplier undecided. Rev B's synthesis
+builds that multiplier differently from the base synthesis that the layout
+keeps; sign-off's solver, given the same question with no time limit, still
+left 90 of 12,575 outputs undecided after 57 minutes, so more patience does
+not decide it. The same proof passes for the four-lane base and both two-lane
+levels, and eqcheck proves the four-lane rev B netlist equal to its patched
+RTL (`make revb-equiv LEVEL=jd_solver_lanes4`, exit 0), which stands in.
+CI (`.ci/run`, fresh clone of 433e5ae, empty HOME) passed both lane counts in
+866 s, beside that sign-off run.
 
 The run records are "Four-lane floorplan", "Weak drivers after repair", "Bench
-time at four lanes", "Four-lane sign-off" and "CI run time" in `runs/`, and
-the table below comes from the runs named there.
+time at four lanes", "Four-lane sign-off", "Release 2.0 sign-off" and "CI run
+time" in `runs/`, and the table below comes from the sign-off run of commit
+433e5ae.
 
 The four-lane block changed no RTL: the top's `LANES` comes from the define
 `JD_LANES`, which the four-lane design files set to 4. What the four-lane
@@ -95,7 +107,7 @@ layout asked for went into the flow, at every level:
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation |
 | clock insertion and skew (slow) | for the chip | mean 1.977 ns, skew 0.290 ns | sign-off mean 2.080 ns, skew 0.258 ns |
 | bench | coverage and mutant bars | 98.9% lines, 97.6% branches; mutants 93% all, 95% control | 98.9%, 97.6%; 90%, 85% |
-| rev B | at most 300 cells added or moved, proved | 176 added, none moved; proved | 80 added, none moved; proved |
+| rev B | at most 300 cells added or moved, proved | 164 added, none moved; eqcheck proves it against the RTL, sign-off's proof is undecided | 78 added, none moved; proved |
 
 Release 1.1 builds from commit cef4823 and release 1.0 from commit 13fba59;
 their figures are in the run records "Release 1.1 sign-off" and "Release
@@ -103,27 +115,37 @@ sign-off".
 
 ## Open items and what is not checked
 
-- Release 2.0 needs one `make signoff` of all four levels from a clean
-  checkout and `make release` on the same commit, each about three hours.
+- Release 2.0 needs `make release` on the commit of a passing `make signoff`
+  (about three hours after the three of `make signoff`). Neither can pass
+  while `jd_solver_lanes4_revb`'s equivalence is open.
 - Sign-off's equivalence proof of `jd_solver_lanes4_revb` is undecided
   (`signoff/pending`, a `tool:` row); eqcheck's proof against the RTL stands
-  in.
+  in. Keeping lane 1's multiplier alike in both syntheses was tried three
+  ways; the only one that does it costs 0.9 ns on the lane accumulator by
+  synthesis's estimate, more than the block's margin (run record "Release 2.0
+  sign-off").
 - The four-lane block meets setup by 0.219 ns, on a path of 7.2 ns of logic in
   the reciprocal unit (the selection of a loaded diagonal entry and its adder
   into the denominator), not on a wire. Hold is met by 0.036 ns at the fast
   corner, on a scan input.
-- Not run at four lanes: the extra DRC rules (`make drc-extra`), the strict
-  antenna deck on the whole GDS, `make worst-paths` and `make
-  current-density`, all of which `make signoff` or the release runs make;
-  sign-off's own DRC, LVS, antenna and drop checks passed.
+- The kit's extra DRC rules (`make drc-extra`) have not run to their end at
+  four lanes: the one attempt needed about 25 GB beside a sign-off run and was
+  stopped. They passed on an earlier two-lane layout (run record "Strict
+  antennas and the extra DRC rules") and have not run on the present one. The strict antenna deck on
+  the whole GDS, `make worst-paths`, `make current-density`, the floorplan
+  check and scan shift passed at four lanes in the run of 433e5ae.
+- Rev B's ECO before commit bec4736 left hold buffers that fed only a scan
+  input driving nothing (2 at two lanes, 13 at four); sign-off passed it, and
+  `make worst-paths` found them. The ECO now keeps such buffers in place and
+  stops on any cell that drives nothing.
 - Rev B of releases 1.0 and 1.1 cut its scan chains in shift mode while
   `wb_active` was 0 (hold buffers in front of a chain's next flop went behind
   the ECO's gate). The fixed ECO is in this release; the hand-off views of
   those releases carry the fault.
 - The bench's mutant survivors (five at two lanes, three at four) are listed
   in `signoff/pending` (the project's own rows, without a colon) with the reason why no run at the ports can show them.
-- CI's time alone on the machine was not measured; its last run (14 min 43
-  s) shared the machine with sign-off (run record "CI run time").
+- CI's time alone on the machine was not measured; its last run (866 s, commit
+  433e5ae) shared the machine with sign-off (run record "CI run time").
 - The two-lane block keeps release 1.0's outline, so it starts at 53.0%
   utilization.
 - Not checked at all: crosstalk, dynamic drop, current density of signal
@@ -148,8 +170,6 @@ simulation and equivalence; versions in its README), OpenROAD and KLayout for
 pictures and the GDS, the IHP SG13G2 kit under `$PDK_ROOT`, and the `signoff`
 command, which is the project's sign-off and is not part of the repository.
 
-| command | what it does |
-| --- | --- |
 Most targets take `LEVEL=jd_solver_lanes4` for the four-lane block; without
 it they build the two-lane block. Rev B's targets follow the level.
 
