@@ -129,6 +129,19 @@ changed by the ECO's 2 and 12 fewer cells only in the last digit. ``make
 release`` was not run on this commit: it takes about three more hours, and
 ``jd_solver_lanes4_revb`` cannot pass its bars while ``equiv`` is open.
 
+Release bars on single levels
+-----------------------------
+
+In the same clone, after ``make signoff``, the command that ``make release``
+runs for each level was run alone for the four-lane base, the first time its
+release bars were judged:
+
+.. code-block:: text
+
+   signoff run signoff/jd_solver_lanes4.toml --release -j 8 --out build/release/jd_solver_lanes4
+   SIGNOFF PASS jd_solver_lanes4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   exit 0 after 1961 s
+
 Rev B's equivalence at four lanes, tried again
 ----------------------------------------------
 
