@@ -142,6 +142,17 @@ release bars were judged:
    SIGNOFF PASS jd_solver_lanes4: 30 passed; not applicable: frozen, rebuilt, levels, faults
    exit 0 after 1961 s
 
+and then for two-lane rev B, whose ECO this commit changed:
+
+.. code-block:: text
+
+   signoff run signoff/jd_solver_revb.toml --release -j 8 --out build/release/jd_solver_revb
+   SIGNOFF PASS jd_solver_revb: 31 passed; not applicable: rebuilt, levels, faults
+   exit 0 after 1304 s
+
+The release bars of ``jd_solver`` and ``jd_solver_lanes4_revb`` were not run
+on this commit.
+
 Rev B's equivalence at four lanes, tried again
 ----------------------------------------------
 

@@ -36,8 +36,9 @@ release` applies the release bars to all four.
 Release 2.0 is not yet released. One `make signoff` of all four levels ran
 from a fresh clone of commit 433e5ae with an empty build folder (run record
 "Release 2.0 sign-off"); `make release` has not been run on that commit. In
-that clone the release bars alone passed for `jd_solver_lanes4` (SIGNOFF
-PASS with `--release`).
+that clone the release bars, run one level at a time, passed for
+`jd_solver_lanes4` and `jd_solver_revb` (SIGNOFF PASS with `--release`); they
+were not run for `jd_solver` and `jd_solver_lanes4_revb`.
 
 | level | verdict in that run |
 | --- | --- |
