@@ -10,6 +10,7 @@
     "rtl/jd_lane.sv",
     "rtl/jd_lane_bank_ctrl.sv",
     "rtl/jd_lane_cache.sv",
+    "rtl/jd_lane_cmul.sv",
     "rtl/jd_lane_mac.sv",
     "rtl/jd_lane_queue.sv",
     "rtl/jd_lane_sequencer.sv",

@@ -10,6 +10,7 @@
     "build/revb/rtl/jd_lane.sv",
     "build/revb/rtl/jd_lane_bank_ctrl.sv",
     "build/revb/rtl/jd_lane_cache.sv",
+    "build/revb/rtl/jd_lane_cmul.sv",
     "build/revb/rtl/jd_lane_mac.sv",
     "build/revb/rtl/jd_lane_queue.sv",
     "build/revb/rtl/jd_lane_sequencer.sv",

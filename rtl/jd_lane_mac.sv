@@ -55,12 +55,30 @@ module jd_lane_mac (
   logic               product_first;
   logic               product_last;
 
+  logic signed [27:0] multiply_ii [2];
+  logic signed [27:0] multiply_qq [2];
+  logic signed [27:0] multiply_iq [2];
+  logic signed [27:0] multiply_qi [2];
+
+  for (genvar q = 0; q < 2; q++) begin : g_cmul
+    jd_lane_cmul u_cmul (
+      .coefficient_i (coefficient_i[q]),
+      .coefficient_q (coefficient_q[q]),
+      .iterate_i     (iterate_i[q]),
+      .iterate_q     (iterate_q[q]),
+      .product_ii    (multiply_ii[q]),
+      .product_qq    (multiply_qq[q]),
+      .product_iq    (multiply_iq[q]),
+      .product_qi    (multiply_qi[q])
+    );
+  end
+
   always_ff @(posedge clk) begin
     for (int q = 0; q < 2; q++) begin
-      product_ii[q] <= $signed(coefficient_i[q]) * $signed(iterate_i[q]);
-      product_qq[q] <= $signed(coefficient_q[q]) * $signed(iterate_q[q]);
-      product_iq[q] <= $signed(coefficient_i[q]) * $signed(iterate_q[q]);
-      product_qi[q] <= $signed(coefficient_q[q]) * $signed(iterate_i[q]);
+      product_ii[q] <= multiply_ii[q];
+      product_qq[q] <= multiply_qq[q];
+      product_iq[q] <= multiply_iq[q];
+      product_qi[q] <= multiply_qi[q];
     end
     product_conjugate <= conjugate;
   end
