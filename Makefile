@@ -53,7 +53,12 @@ define stamp
 	else mv $(RESULTS)/$(1).stamp.new $(RESULTS)/$(1).stamp; fi
 endef
 
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/synth_common.tcl $(SDC_FILE)
+# SYNTH_LIKE: the folder of another revision's synthesis, whose operators and kept modules' borders
+# this one follows (rev B follows its base revision).
+SYNTH_LIKE ?=
+export SYNTH_LIKE
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/synth_common.tcl $(SDC_FILE) \
+	$(if $(SYNTH_LIKE),$(SYNTH_LIKE)/synth_choices.txt $(SYNTH_LIKE)/synth_borders.txt)
 $(RESULTS)/synth.stamp: FORCE
 	$(call stamp,synth,$(SYNTH_INPUTS),LANES=$(LANES) $(notdir $(RTL_FILES)))
 $(RESULTS)/synth.v: $(RESULTS)/synth.stamp | $(LOGS)
@@ -326,9 +331,10 @@ $(REVB)/patched.stamp: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(REVB_PATCHES)
 	for patch in $(REVB_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(REVB) < $$patch || exit 1; done
 	touch $@
 
-# Sign-off proves the ECO's netlist against this synthesis of the patched RTL.
-revb-synth: revb-rtl
-	$(MAKE) --no-print-directory synth RESULTS=$(REVB_RESULTS) RTL_DIR=$(REVB)/rtl
+# Sign-off proves the ECO's netlist against this synthesis of the patched RTL, which builds the
+# operators and the kept product modules as the base revision's synthesis did.
+revb-synth: revb-rtl $(ECO_BASE)/synth.v
+	$(MAKE) --no-print-directory synth RESULTS=$(REVB_RESULTS) RTL_DIR=$(REVB)/rtl SYNTH_LIKE=$(ECO_BASE)
 
 # The base revision is brought up to date first, and the ECO's own stages then run in a make of
 # their own, so that none of the base revision's rules sees the rev B folder.
