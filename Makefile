@@ -404,8 +404,7 @@ MODES := func shift
 CI_STEPS := lint model-check signoff-ci lanes-test ci-flow check-flow-bad ci-equiv ci-early check-floorplan \
 	check-floorplan-bad scan-sim reset-x current-density-bad lane-area-bad revb-equiv ci-early-revb scan-sim-revb
 # At four lanes sign-off's bench runs without coverage and mutants, which the two-lane level runs.
-# The strict antenna check's bad input is cut from the router's diodes, which only the four-lane layout
-# has since every constant input got its own tie cell.
+# The strict antenna check's drawn bad input needs no layout; it runs beside the four-lane steps.
 CI_STEPS_LANES4 := signoff-ci ci-flow ci-equiv ci-early check-floorplan scan-sim antenna-strict-bad revb scan-sim-revb
 
 # Rev B's patched sources are shared by both levels, so they are made once before the levels start.
@@ -577,9 +576,11 @@ reset-x: $(FINAL).odb
 # only a higher metal joins them. A stricter copy made at run time counts each layer until a diode is
 # joined, on the final GDS of both revisions, one after the other, since make signoff runs it beside
 # sign-off's own runs and a four-lane run leaves little memory for two decks.
-# In CI the check reads only the nets of the router's diodes, traced through the final GDS and written
-# with every cell on them, since the deck takes about 25 minutes on the whole GDS. It must pass on
-# those nets, fail on them without their diodes, and fail on a missing GDS.
+# In CI the check reads a drawn case instead, since the deck takes about 25 minutes on the whole GDS:
+# one gate on a long net, which must pass with a diode on its Metal1, fail on the metal ratio without
+# it, and fail on a missing GDS. The layouts from commit fb17c0a on hold no router diode whose net
+# breaks the rule without it, so the case no longer comes from the layout (run record "Products
+# built apart").
 ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_THREADS := 4
 ANTENNA_CHECK = $(PYTHON) flow/check_antennas.py --kit-deck $(ANTENNA_DECK) --klayout $(KLAYOUT) \
@@ -595,10 +596,9 @@ antenna-strict:
 	cat $(RESULTS)/antenna_strict.txt $(REVB_RESULTS)/antenna_strict.txt; \
 	test $$base -eq 0 && test $$revb -eq 0
 
-antenna-strict-bad: $(RESULTS)/6_final.gds
+antenna-strict-bad:
 	rm -rf $(ANTENNA_BAD) && mkdir -p $(ANTENNA_BAD)
-	$(PYTHON) tests/clip_diode_nets.py $(RESULTS)/6_final.gds $(ANTENNA_BAD)/diode_nets.gds --top $(DESIGN)
-	$(PYTHON) tests/remove_diodes.py $(ANTENNA_BAD)/diode_nets.gds $(ANTENNA_BAD)/no_diodes.gds --top $(DESIGN)
+	$(PYTHON) tests/draw_antenna_case.py $(ANTENNA_BAD)/diode_nets.gds $(ANTENNA_BAD)/no_diodes.gds --top $(DESIGN)
 	@$(ANTENNA_CHECK) --gds $(ANTENNA_BAD)/diode_nets.gds --work $(ANTENNA_BAD)/diode_nets \
 		> $(ANTENNA_BAD)/diode_nets.txt 2>&1; status=$$?; cat $(ANTENNA_BAD)/diode_nets.txt; \
 		test $$status -eq 0 || { echo "the diodes' nets failed with their diodes"; exit 1; }
