@@ -213,3 +213,32 @@ Commit 433e5ae, with rev B's changed ECO, passed the same way in 866 s, also
 at a niceness of 15 beside ``make signoff``.
 
 Not measured: the whole CI alone on the machine.
+
+Commit 9f55d15: the four-lane antenna case
+------------------------------------------
+
+CI's run of commit 32e26a9, which changed only docs and run records from
+433e5ae, passed in 546 s as CI reported it; on what machine and beside what
+load is not recorded here.
+
+``.ci/run`` in a fresh clone of commit 9f55d15 (the lanes' products built
+apart, run record *Products built apart*), with an empty HOME and at a
+niceness of 15 beside the first minutes of a ``make signoff``, ran 764 s.
+Every two-lane step passed; at four lanes ``antenna-strict-bad`` failed: the
+new layout's four router diodes guard nets that pass the strict deck without
+them, so the copy without its diodes passed. Step times in seconds:
+
+=====================  ====  =====================  ====
+two lanes              s     four lanes             s
+=====================  ====  =====================  ====
+signoff-ci             353   ci-flow                345
+ci-flow                146   ci-early               108
+ci-early-revb          86    ci-equiv               75
+ci-early               63    revb                   54
+revb-equiv             43    scan-sim-revb          39
+lanes-test             17    antenna-strict-bad     36 (failed)
+the other eleven       56    the other three        68
+=====================  ====  =====================  ====
+
+The check's bad input is now a drawn gate on a long net, with and without a
+diode (commit b8c2e18), which needs no layout.
