@@ -362,5 +362,6 @@ yet in the specification.
      - The text states that the strips are kept as spare room for a later
        change near a store, and that rev B keeps every placed cell and puts
        its gates beside the write-back registers.
-     - Rev B at four lanes: 164 cells added, none moved, within the limit of
-       300; the floorplan check's write-back item.
+     - Rev B at four lanes: 159 cells added, none moved, within the limit of
+       300 (release 2.0 sign-off run of commit 7b9c8fd); the floorplan check's
+       write-back item.

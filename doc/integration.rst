@@ -35,6 +35,13 @@ of commit cef4823: one ``make signoff`` from an empty build folder, followed by
 1.1 recovered area in the lanes at unchanged function and keeps release 1.0's
 outline, pins, supply pins and port timing. Each table or paragraph names the
 run where it uses it, so the figures can be checked against a later one.
+Release 2.0 rebuilt the two-lane block from the same outline, pins and port
+budgets with each lane MAC's products built as a module of their own; in its
+sign-off run of commit 7b9c8fd the two-lane block met setup by 0.630 ns and
+hold by 0.074 ns, drew 82.4 mW on the workload, dropped 4.73 mV (0.39%) and
+had a clock insertion of 2.388 ns (mean, slow corner, ``make clock-skew``)
+with 0.288 ns of skew; rev B added 76 cells. The two-lane tables below are
+still those of release 1.1.
 
 Four-lane block
 ---------------
@@ -42,10 +49,10 @@ Four-lane block
 ``jd_solver_lanes4`` and its rev B ``jd_solver_lanes4_revb`` have the same
 ports as the two-lane block, on the same edges and layers, with the same
 budgets. Only the positions along the edges differ, since the outline is
-larger. The figures here come from the development sign-off run of the
-third four-lane layout (run record *Four-lane floorplan*), in which the base
-revision passed every check, and from ``make clock-skew``, ``make scan-sim``
-and ``make pin-table`` on that layout. ``make handoff LEVEL=jd_solver_lanes4``
+larger. The figures here come from the release 2.0 sign-off run of commit
+7b9c8fd (run record *Release 2.0 sign-off*), in which both four-lane
+revisions were built from an empty build folder, and from ``make
+clock-skew``, ``make scan-sim`` and ``make pin-table`` in that run. ``make handoff LEVEL=jd_solver_lanes4``
 and ``make handoff-revb LEVEL=jd_solver_lanes4`` build its views, named after
 the level.
 
@@ -54,27 +61,27 @@ The pins, from the hand-off LEF (``make pin-table LEVEL=jd_solver_lanes4``):
 =====  ======  =================  ====  ==================
 edge   layer   port               pins  span (um)
 =====  ======  =================  ====  ==================
-north  Metal4  ``fe_data``        48    1575.84 to 1620.96
-north  Metal4  ``fe_sop``         1     1621.92
-north  Metal4  ``fe_valid``       1     1659.36
-north  Metal4  ``fe_ready``       1     1663.20
+north  Metal4  ``fe_data``        48    1582.56 to 1692.96
+north  Metal4  ``fe_sop``         1     1655.52
+north  Metal4  ``fe_valid``       1     1693.92
+north  Metal4  ``fe_ready``       1     1695.84
 south  Metal4  ``scan_in``        16    40.80 to 3239.52
 south  Metal4  ``dm_valid``       1     1572.96
 south  Metal4  ``dm_ready``       1     1573.92
 south  Metal4  ``dm_data``        48    1574.88 to 1620.00
 south  Metal4  ``clk``            1     1620.96
-south  Metal4  ``scan_en``        1     1657.44
-south  Metal4  ``rst_n``          1     1658.40
-south  Metal4  ``test_mode``      1     1659.36
-south  Metal4  ``reg_rdata``      32    1660.32 to 2037.60
-south  Metal4  ``reg_wdata``      32    1667.04 to 2017.44
-south  Metal4  ``rst_reg_n``      1     1798.56
+south  Metal4  ``rst_n``          1     1621.92
+south  Metal4  ``scan_en``        1     1646.88
+south  Metal4  ``test_mode``      1     1654.56
+south  Metal4  ``reg_rdata``      32    1660.32 to 2032.80
+south  Metal4  ``reg_wdata``      32    1672.80 to 2014.56
+south  Metal4  ``rst_reg_n``      1     1685.28
 south  Metal4  ``clk_reg``        1     1836.96
-south  Metal4  ``scan_out``       16    1928.16 to 2177.76
-south  Metal4  ``reg_we``         1     1976.16
-south  Metal4  ``reg_addr``       16    1988.64 to 2038.56
-south  Metal4  ``reg_req``        1     2018.40
+south  Metal4  ``reg_addr``       16    1992.48 to 2038.56
+south  Metal4  ``reg_we``         1     2005.92
+south  Metal4  ``reg_req``        1     2015.52
 south  Metal4  ``reg_ack``        1     2039.52
+south  Metal4  ``scan_out``       16    2169.12 to 2248.80
 west   Metal3  ``dl_west_data``   192   33.60 to 113.82
 west   Metal3  ``dl_west_valid``  1     114.24
 east   Metal3  ``dl_east_data``   192   33.60 to 113.82
@@ -98,33 +105,34 @@ own clocks ahead of the registers:
 =======  ========  =========  ==========================  =========  ========
 corner   clock     registers  insertion min, mean, max    skew (ns)  at ports
 =======  ========  =========  ==========================  =========  ========
-slow     clk       26,873     1.866, 1.977, 2.156 ns      0.290      571
-slow     clk_reg   339        1.013, 1.043, 1.057 ns      0.044      180
-slow     macros    16 pins    1.143, 1.339, 1.651 ns      0.508
-fast     clk       26,873     0.837, 0.884, 0.963 ns      0.126      571
-fast     clk_reg   339        0.435, 0.449, 0.462 ns      0.026      180
-fast     macros    16 pins    0.496, 0.600, 0.719 ns      0.223
+slow     clk       26,873     2.400, 2.560, 2.724 ns      0.324      569
+slow     clk_reg   339        1.020, 1.070, 1.107 ns      0.088      180
+slow     macros    16 pins    1.140, 1.329, 1.633 ns      0.494
+fast     clk       26,873     1.050, 1.102, 1.177 ns      0.127      569
+fast     clk_reg   339        0.428, 0.464, 0.491 ns      0.063      180
+fast     macros    16 pins    0.491, 0.595, 0.713 ns      0.222
 =======  ========  =========  ==========================  =========  ========
 
-Sign-off's clock check gives the mean arrival of ``clk`` as 2.151 ns at the
-slow corner, 1.384 ns at the typical one and 0.947 ns at the fast one, with
-every register at a port within 0.142, 0.110 and 0.091 ns of it, and
-``clk_reg``'s as 1.094, 0.691 and 0.464 ns, within 0.039 ns.
+Sign-off's clock check gives the mean arrival of ``clk`` as 2.750 ns at the
+slow corner, 1.718 ns at the typical one and 1.130 ns at the fast one, with
+every register at a port within 0.188, 0.117 and 0.101 ns of it, and
+``clk_reg``'s as 1.128, 0.715 and 0.475 ns, within 0.084 ns.
 
 Every flop is a scan flop, 27,212 in all. Chains 0 to 14 hold 1,791 or 1,792
 flops on ``clk``, and chain 15 the register port's 339 on ``clk_reg``. A shift
 through every chain of the final netlist passed (``make scan-sim``).
 ``scan_en`` and ``test_mode`` each drive one buffer beside their pins.
 
-In that run the block met setup by 0.219 ns at the slow corner (the
-reciprocal unit's denominator) and hold by 0.036 ns at the fast corner, and
-shift mode by 4.854 ns and 0.036 ns. The workload drew 141.3 mW in
-functional mode at the typical corner, and the static drop was 6.98 mV on VDD
-and 6.96 mV on VSS (0.58% of 1.2 V), with the supply fed at both ends of all 43
-straps of each net. Rev B adds 164 cells (one AND gate on each of the 32
-iterate bits of each lane, 20 enable buffers and 16 cells that keep the
-scan chains ungated) and moves none, and its routed netlist was proved equal
-to its patched RTL.
+In that run the block met setup by 0.719 ns at the slow corner (the
+reciprocal unit's denominator) and hold by 0.073 ns at the fast corner, and
+shift mode by 5.636 ns and 0.073 ns. The workload drew 140.3 mW in
+functional mode at the typical corner, and the static drop was 7.25 mV
+(0.60% of 1.2 V), with the supply fed at both ends of all 43 straps of each
+net. Rev B adds 159 cells (one AND gate on each of the 32
+iterate bits of each lane, 20 enable buffers and 11 delay cells that keep the
+scan chains ungated) and moves none; sign-off proved its routed
+netlist equal to rev B's synthesis, and eqcheck proved it equal to its
+patched RTL.
 
 Ports and edges
 ---------------
@@ -479,8 +487,9 @@ in its chain, cells that feed only scan inputs stay on the register's output;
 where such cells also feed functional loads, they go behind the gate and each
 scan input or scan-only cell behind them gets a delay cell or an inverter of
 its own on the register's output. Every chain stays whole and ungated in shift
-mode, and no cell is left driving nothing. The ECO adds 78 cells at two lanes
-and 164 at four. Its version before commit bec4736 (80 and 176 cells) also
+mode, and no cell is left driving nothing. The ECO adds 76 cells at two lanes
+and 159 at four on the layouts of release 2.0 (78 and 164 on those of commit
+433e5ae). Its version before commit bec4736 (80 and 176 cells) also
 moved scan-only buffers behind the gate and left them driving nothing, two at
 two lanes and thirteen at four (run record *Release 2.0 sign-off*). The earlier ECO of
 releases 1.0 and 1.1 (74 cells) gated those buffers too, which cut rev B's

@@ -242,3 +242,12 @@ the other eleven       56    the other three        68
 
 The check's bad input is now a drawn gate on a long net, with and without a
 diode (commit b8c2e18), which needs no layout.
+
+``.ci/run`` in a fresh clone of commit 7b9c8fd, with an empty HOME and at a
+niceness of 15 beside the ``make signoff`` of the same commit, passed both
+lane counts in 953 s (two lanes 953 s, four lanes 864 s). The four-lane
+``antenna-strict-bad`` on the drawn case took 6 s. The longest steps were the
+two-lane ``signoff-ci`` (412 s), the four-lane ``ci-flow`` (421 s) and the
+two-lane ``ci-flow`` (203 s).
+
+Not measured: the whole CI alone on the machine.

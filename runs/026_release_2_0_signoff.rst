@@ -192,3 +192,76 @@ The extra DRC rules at four lanes
 ``make drc-extra LEVEL=jd_solver_lanes4`` was started once, beside the first
 run, and stopped after 15 minutes for memory (above). It needs about 25 GB
 beside nothing else and has not run to its end.
+
+A fourth setting, taken at commit 5de4470, keeps only the multiplications
+apart (``jd_lane_cmul``) and lets rev B follow the base revision's record of
+operators and borders. It makes the products alike in both revisions, and
+the block met setup by 0.719 ns after layout (run record *Products built
+apart*). The ``tool:`` row was removed (commit 9f55d15).
+
+Commit 9f55d15: the record of figures
+-------------------------------------
+
+``make signoff`` started in a fresh clone of commit 9f55d15. Its first level,
+``jd_solver``, gave SIGNOFF FAIL with only ``record`` failing: setup slack
+0.630 ns against the recorded 0.844 ns (held within 0.16 ns). Sign-off's
+figures must stay within 2% (a slack within 2% of the period) of
+``runs/signoff.csv`` unless a run with ``--record`` renews it after a change.
+The run was stopped. ``signoff run --only
+bench,size,placement,routing,power,timing,goals,record --record`` then renewed
+each level's figures on layouts of the same RTL and flow, the two-lane levels
+in that clone and the four-lane levels in the working folder (commit
+536871b); the changed figures are setup and hold slack, synthesized and
+placed cell area, wire length and power at every level.
+
+Commit 7b9c8fd
+--------------
+
+``make signoff`` ran in a fresh clone of commit 7b9c8fd with an empty build
+folder, with CI's run of the same commit beside it at a niceness of 15:
+
+.. code-block:: text
+
+   SIGNOFF PASS jd_solver: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS jd_solver_revb: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS jd_solver_lanes4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL jd_solver_lanes4_revb (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+Every own check of the two-lane levels passed (scan shift of both revisions,
+the reset simulation, the LANES runs, both equivalence proofs, clock skew,
+worst paths, current density, utilization, the floorplan check and the
+strict antenna deck on both GDS).
+
+The machine's disk ran full during four-lane rev B's sign-off: old clones and
+scratch folders of earlier runs had been left in the cache (about 60 GB).
+Sign-off's mutant run crashed on it (``OSError(28, 'No space left on
+device')``, an ERROR line, counted as failed), and the four-lane own checks
+that followed failed on writes. The old folders were deleted, and the
+four-lane level was resumed in the same clone with the stages of the same
+commit kept: rev B's sign-off, then the own checks in the order of ``make
+signoff``, with the strict antenna deck beside them (below).
+
+The resumed four-lane level (``make signoff-revb`` and the own checks with
+``LEVEL=jd_solver_lanes4``, the strict antenna deck beside them) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS jd_solver_lanes4_revb: 31 passed; not applicable: rebuilt, levels, faults
+   equivalence: exit 0 after 52 s        (rev B against its patched RTL)
+   equivalence: exit 0 after 67 s        (base against its RTL)
+   base func slow: worst setup 0.7173 ns (sign-off 0.7186), worst hold 0.2324 ns (sign-off 0.2323)
+   base func fast: worst setup 3.1053 ns (sign-off 3.1050), worst hold 0.0730 ns (sign-off 0.0730)
+   revb func slow: worst setup 0.7178 ns (sign-off 0.7191), worst hold 0.2324 ns (sign-off 0.2323)
+   PASS current density: every layer of every net within the kit's DC limits   (both revisions)
+   SCAN PASS                              (base and rev B, 16 chains)
+   RESET PASS
+   PASS scan_chains: 16 chains of 339 to 1792 flops, one domain each
+   0 failed                               (floorplan check)
+
+The strict antenna deck found no marker on the four-lane base revision's
+GDS (40 minutes). Its run on four-lane rev B's GDS started at 13:25 and was
+still running when the run record was committed.
+
+Sign-off's equivalence of four-lane rev B passed in this run, as in the
+check alone on the working folder (run record *Products built apart*).
+``make release`` was not run on commit 7b9c8fd.

@@ -50,3 +50,9 @@ release 2.0 433e5ae two lanes,Release 2.0 sign-off,2,sign-off,0.844,0.000,0.070,
 release 2.0 433e5ae two lanes rev B,Release 2.0 sign-off,2,sign-off,0.847,0.000,0.070,70,0,4558869
 release 2.0 433e5ae four lanes,Release 2.0 sign-off,4,sign-off,0.219,0.000,0.036,104,0,6794986
 release 2.0 433e5ae four lanes rev B,Release 2.0 sign-off,4,sign-off (equiv undecided),0.219,0.000,0.036,104,0,6794986
+products apart 137d669 four lanes (working folder),Products built apart,4,sign-off timing,0.719,0.000,0.073,,,6794986
+release 2.0 9f55d15 two lanes,Release 2.0 sign-off,2,sign-off (record failed),0.630,0.000,0.074,,0,4558869
+release 2.0 7b9c8fd two lanes,Release 2.0 sign-off,2,sign-off,0.630,0.000,0.074,,0,4558869
+release 2.0 7b9c8fd two lanes rev B,Release 2.0 sign-off,2,sign-off,0.630,0.000,0.074,,0,4558869
+release 2.0 7b9c8fd four lanes,Release 2.0 sign-off,4,sign-off,0.719,0.000,0.073,,0,6794986
+release 2.0 7b9c8fd four lanes rev B,Release 2.0 sign-off,4,sign-off (resumed),0.719,0.000,0.073,,0,6794986

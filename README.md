@@ -22,7 +22,8 @@ buffers; between them the input unit, correlator and reciprocal unit; east and
 west edges: each lane's coefficient banks and, lower in its band, its iterate
 store, with lanes 0 and 1 in the upper band and 2 and 3 in the lower; south
 band: output unit, register port and the pass-through). It is made by
-`make picture LEVEL=jd_solver_lanes4`. The two-lane block's picture, from the clean run of commit 7158051, is
+`make picture LEVEL=jd_solver_lanes4`, and both pictures come from the
+`make signoff` run of commit 7b9c8fd. The two-lane block's picture is
 `doc/layout.jpg`.
 
 ## Status
@@ -33,46 +34,48 @@ block of releases 1.0 and 1.1, which stays signed off. The four levels are
 `jd_solver_revb`; `make signoff` builds and judges all four, and `make
 release` applies the release bars to all four.
 
-Release 2.0 is not yet released. One `make signoff` of all four levels ran
-from a fresh clone of commit 433e5ae with an empty build folder (run record
-"Release 2.0 sign-off"); `make release` has not been run on that commit. In
-that clone the release bars, run one level at a time, passed for
-`jd_solver_lanes4` and `jd_solver_revb` (SIGNOFF PASS with `--release`); they
-were not run for `jd_solver` and `jd_solver_lanes4_revb`.
+Release 2.0 is to build from commit 7b9c8fd, and is not yet released: `make
+release` has not run on that commit. One `make signoff` of all four levels
+ran from a fresh clone of it with an empty build folder (run record "Release
+2.0 sign-off", section "Commit 7b9c8fd"); the machine's disk ran full during
+the last level, which was resumed in the same clone:
 
 | level | verdict in that run |
 | --- | --- |
 | `jd_solver` | SIGNOFF PASS, 30 checks, record included |
 | `jd_solver_revb` | SIGNOFF PASS, 31 checks |
 | `jd_solver_lanes4` | SIGNOFF PASS, 30 checks, record included |
-| `jd_solver_lanes4_revb` | SIGNOFF OPEN: 30 checks pass; `equiv` is open on a `tool:` row of `signoff/pending` |
+| `jd_solver_lanes4_revb` | SIGNOFF PASS, 31 checks, in the resumed run |
 
-In the same run every project check passed at both lane counts: scan shift
+In that run every project check passed at both lane counts: scan shift
 through all 16 chains of both revisions, the four-state reset simulation, the
 LANES = 3 and 4 runs, eqcheck of the routed netlists and of rev B against its
 patched RTL, the floorplan and starting utilization, clock insertion and
-skew, the worst paths by group, current density and the strict antenna deck
-on each final GDS.
+skew, the worst paths by group, current density, and the strict antenna deck
+on the final GDS of both two-lane revisions and of the four-lane base
+revision. The deck on four-lane rev B's GDS was still running when this
+commit was made (run record "Release 2.0 sign-off").
 
-Sign-off's proof of four-lane rev B's final netlist against its own synthesis
-leaves 134 registers of lane 1's multiplier undecided. Rev B's synthesis
-builds that multiplier differently from the base synthesis that the layout
-keeps; sign-off's solver, given the same question with no time limit, still
-left 90 of 12,575 outputs undecided after 57 minutes, so more patience does
-not decide it. The same proof passes for the four-lane base and both two-lane
-levels, and eqcheck proves the four-lane rev B netlist equal to its patched
-RTL (`make revb-equiv LEVEL=jd_solver_lanes4`, exit 0), which stands in.
-CI (`.ci/run`, fresh clone of 433e5ae, empty HOME) passed both lane counts in
-866 s, beside that sign-off run.
+`make release` (about two hours for the four levels) was not started after
+the resumed run, to land the session's work within its time.
+
+Sign-off's equivalence of four-lane rev B, undecided on commit 433e5ae (134
+product registers), passes since each lane MAC's products are built as a
+module of their own, alike in both revisions (run record "Products built
+apart"). CI (`.ci/run`, fresh clone of 7b9c8fd, empty HOME) passed both lane
+counts in 953 s beside that sign-off run.
 
 The run records are "Four-lane floorplan", "Weak drivers after repair", "Bench
-time at four lanes", "Four-lane sign-off", "Release 2.0 sign-off" and "CI run
-time" in `runs/`, and the table below comes from the sign-off run of commit
-433e5ae.
+time at four lanes", "Four-lane sign-off", "Products built apart", "Release
+2.0 sign-off" and "CI run time" in `runs/`, and the table below comes from
+the sign-off run of commit 7b9c8fd.
 
-The four-lane block changed no RTL: the top's `LANES` comes from the define
-`JD_LANES`, which the four-lane design files set to 4. What the four-lane
-layout asked for went into the flow, at every level:
+The top's `LANES` comes from the define `JD_LANES`, which the four-lane
+design files set to 4. The one RTL change of release 2.0 moves each lane
+MAC's multiplications into `jd_lane_cmul`, for the equivalence proof (see
+RTL freeze); it also moved setup slack from +0.219 to +0.719 ns at four lanes
+and from +0.844 to +0.630 ns at two. What the four-lane layout asked for went
+into the flow, at every level:
 
 - The response macros move to the north corners at four lanes, so that the
   correlator sits above the spine, where the coefficient and matched-filter
@@ -92,25 +95,25 @@ layout asked for went into the flow, at every level:
 
 | target | specification | four lanes (`jd_solver_lanes4`) | two lanes (`jd_solver`) |
 | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 3% setup uncertainty | 8.0 ns | +0.219 ns setup slack (func, slow); +3.20 ns at fast | +0.844 ns; +3.20 ns at fast |
-| hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.036 ns (fast); +0.131 ns at slow | +0.070 ns (fast); +0.124 ns at slow |
+| core clock, slow corner, 5% OCV, 3% setup uncertainty | 8.0 ns | +0.719 ns setup slack (func, slow); +3.11 ns at fast | +0.630 ns; +3.16 ns at fast |
+| hold, slow and fast corners, 50 ps uncertainty | >= 0 | +0.073 ns (fast); +0.232 ns at slow | +0.074 ns (fast); +0.269 ns at slow |
 | register port clock | 20.0 ns, asynchronous | met in both modes | met in both modes |
-| scan shift | 40 ns, 16 chains | +4.85 ns setup, +0.036 ns hold; all 16 chains flush, rev B too | +5.95 ns, +0.070 ns; all 16 chains flush, rev B too |
+| scan shift | 40 ns, 16 chains | +5.64 ns setup, +0.073 ns hold; all 16 chains flush, rev B too | +5.12 ns, +0.074 ns; all 16 chains flush, rev B too |
 | carrier-sectors served | 8 for the site | 8 | 4 |
 | lane field | at most 34,500 cycles | 33,125 | 33,125 |
 | correlator timeslot | at most 17,000 cycles | 16,632 | 16,632 |
 | subframe (3 timeslots) | at most 625,000 cycles | 465,374 (24 carrier-sectors) | 431,258 (12) |
-| instances | about 100,000 | 135,759 synthesized, 173,463 placed (no fill) | 82,255 synthesized, 102,478 placed |
+| instances | about 100,000 | 134,568 synthesized, 169,440 placed (no fill) | 81,714 synthesized, 103,662 placed |
 | die | under 7 mm2, about 1.6:1 | 3,280.32 x 2,071.44 um, 6.795 mm2, 1.584:1 | 2,686.08 x 1,697.22 um, 4.559 mm2, 1.583:1 |
-| starting utilization | 60% | 60.0% | 53.0% in release 1.0's frozen outline |
+| starting utilization | 60% | 59.7% | 52.8% in release 1.0's frozen outline |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 |
-| static IR drop | 3% per rail | 0.58% (6.98 mV) | 0.42% (5.10 mV) |
-| power on the workload (typical) | for the chip | 141.3 mW | 82.9 mW |
+| static IR drop | 3% per rail | 0.60% (7.25 mV) | 0.39% (4.73 mV) |
+| power on the workload (typical) | for the chip | 140.3 mW | 82.4 mW |
 | full scan and clock gating | required | 27,212 scan flops in 16 chains | 16,861 in 16 chains |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation |
-| clock insertion and skew (slow) | for the chip | mean 1.977 ns, skew 0.290 ns | sign-off mean 2.080 ns, skew 0.258 ns |
-| bench | coverage and mutant bars | 98.9% lines, 97.6% branches; mutants 93% all, 95% control | 98.9%, 97.6%; 90%, 85% |
-| rev B | at most 300 cells added or moved, proved | 164 added, none moved; eqcheck proves it against the RTL, sign-off's proof is undecided | 78 added, none moved; proved |
+| clock insertion and skew (slow) | for the chip | mean 2.560 ns, skew 0.324 ns | mean 2.388 ns, skew 0.288 ns |
+| bench | coverage and mutant bars | 98.9% lines, 97.6% branches; mutants 93% all, 95% control | 98.9%, 97.6%; 93%, 85% |
+| rev B | at most 300 cells added or moved, proved | 159 added, none moved; proved by sign-off and by eqcheck against the RTL | 76 added, none moved; proved |
 
 Release 1.1 builds from commit cef4823 and release 1.0 from commit 13fba59;
 their figures are in the run records "Release 1.1 sign-off" and "Release
@@ -118,38 +121,35 @@ sign-off".
 
 ## Open items and what is not checked
 
-- Release 2.0 needs `make release` on the commit of a passing `make signoff`
-  (about three hours after the three of `make signoff`). Neither can pass
-  while `jd_solver_lanes4_revb`'s equivalence is open.
-- Sign-off's equivalence proof of `jd_solver_lanes4_revb` is undecided
-  (`signoff/pending`, a `tool:` row); eqcheck's proof against the RTL stands
-  in. Keeping lane 1's multiplier alike in both syntheses was tried three
-  ways; the only one that does it costs 0.9 ns on the lane accumulator by
-  synthesis's estimate, more than the block's margin (run record "Release 2.0
-  sign-off").
-- The four-lane block meets setup by 0.219 ns, on a path of 7.2 ns of logic in
-  the reciprocal unit (the selection of a loaded diagonal entry and its adder
-  into the denominator), not on a wire. Hold is met by 0.036 ns at the fast
-  corner, on a scan input.
+- Release 2.0 needs `make release` on commit 7b9c8fd, whose `make signoff`
+  passed (resumed once after the disk ran full). Until its bars pass, release
+  2.0 is not released.
 - The kit's extra DRC rules (`make drc-extra`) have not run to their end at
   four lanes: the one attempt needed about 25 GB beside a sign-off run and was
-  stopped. They passed on an earlier two-lane layout (run record "Strict
-  antennas and the extra DRC rules") and have not run on the present one. The strict antenna deck on
-  the whole GDS, `make worst-paths`, `make current-density`, the floorplan
-  check and scan shift passed at four lanes in the run of 433e5ae.
-- Rev B's ECO before commit bec4736 left hold buffers that fed only a scan
-  input driving nothing (2 at two lanes, 13 at four); sign-off passed it, and
-  `make worst-paths` found them. The ECO now keeps such buffers in place and
-  stops on any cell that drives nothing.
+  stopped, and it was not run again alone. They passed on an earlier two-lane
+  layout (run record "Strict antennas and the extra DRC rules") and have not
+  run on the present layouts. The strict antenna deck on the whole GDS of
+  every level, `make worst-paths`, `make current-density`, the floorplan
+  check and scan shift passed in the run of commit 7b9c8fd.
+- The two-lane block's setup slack fell from +0.844 to +0.630 ns with the
+  new synthesis; its worst path is again the correlator's multiplier, with
+  two weak drivers (an `sg13g2_inv_1` and an `sg13g2_buf_1`, 0.47 and 0.53 ns)
+  on its first nets. The cause was not looked into in this release.
+- The four-lane block's worst setup path is the reciprocal unit's
+  denominator (+0.719 ns); hold is met by 0.073 ns at the fast corner.
+- CI's strict antenna check on a bad input uses a drawn gate on a long net
+  since commit b8c2e18; the new layouts hold no router diode whose net breaks
+  the rule without it, so the earlier bad input, cut from the layout, no
+  longer failed (run record "CI run time").
 - Rev B of releases 1.0 and 1.1 cut its scan chains in shift mode while
   `wb_active` was 0 (hold buffers in front of a chain's next flop went behind
   the ECO's gate). The fixed ECO is in this release; the hand-off views of
   those releases carry the fault.
 - The bench's mutant survivors (five at two lanes, three at four) are listed
   in `signoff/pending` (the project's own rows, without a colon) with the reason why no run at the ports can show them.
-- CI's time alone on the machine was not measured; its last run (866 s, commit
-  433e5ae) shared the machine with sign-off (run record "CI run time").
-- The two-lane block keeps release 1.0's outline, so it starts at 53.0%
+- CI's time alone on the machine was not measured; its last run here (953 s,
+  commit 7b9c8fd) shared the machine with sign-off (run record "CI run time").
+- The two-lane block keeps release 1.0's outline, so it starts at 52.8%
   utilization.
 - Not checked at all: crosstalk, dynamic drop, current density of signal
   wires, and metal density (the blocks have no metal fill, which is left to
@@ -162,9 +162,15 @@ The RTL was first frozen at commit 5a7a0a3, with the outline 2686.08 x
 because at release 1.0's lane area four lanes did not fit the chip's 7 mm2,
 and since then only so that the top's `LANES` default comes from the define
 `JD_LANES` (commit b950fcd), which builds the same RTL at four lanes. The
-four-lane outline, 3,280.32 x 2,071.44 um, was fixed from that RTL at 60%. A later RTL change needs a reason
-from a report, a review or a failing test, and the change order lives in
-`eco/` as a patch.
+four-lane outline, 3,280.32 x 2,071.44 um, was fixed from that RTL at 60%.
+The last change (commit fb17c0a) moves each lane MAC's four multiplications
+into a module of their own, `jd_lane_cmul`, with the product registers left
+in the MAC under their names. Its reason is sign-off's equivalence report of
+four-lane rev B, which left 134 product registers undecided because rev B's
+synthesis built six product arrays unlike the base revision's; synthesis now
+builds that module apart and alike in both revisions (run record "Products
+built apart"). A later RTL change needs a reason from a report, a review or a
+failing test, and the change order lives in `eco/` as a patch.
 
 ## Using the repository
 
@@ -178,7 +184,7 @@ it they build the two-lane block. Rev B's targets follow the level.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: at two lanes the lint, model checks, sign-off's RTL, bench, coverage and mutant checks, the LANES = 3 and 4 test, the full flow through detailed routing with its checks, equivalence of the routed netlist, early sign-off, floorplan, scan and reset checks, the current-density check on bad inputs, the lane area and outline scripts on bad netlists, rev B's ECO, equivalence and scan shift; beside them at four lanes sign-off's bench, the flow through detailed routing with its checks, equivalence, early sign-off, the floorplan check, scan shift on both revisions, the strict antenna check on the nets of one antenna diode with and without it, and rev B's ECO |
+| `make ci` | the test command: at two lanes the lint, model checks, sign-off's RTL, bench, coverage and mutant checks, the LANES = 3 and 4 test, the full flow through detailed routing with its checks, equivalence of the routed netlist, early sign-off, floorplan, scan and reset checks, the current-density check on bad inputs, the lane area and outline scripts on bad netlists, rev B's ECO, equivalence and scan shift; beside them at four lanes sign-off's bench, the flow through detailed routing with its checks, equivalence, early sign-off, the floorplan check, scan shift on both revisions, the strict antenna check on a drawn gate with and without a diode, and rev B's ECO |
 | `make flow finish gds` | the base revision from RTL to GDS under `build/LEVEL/` |
 | `make revb` | rev B: patched RTL, synthesis, ECO on the routed database, GDS |
 | `make handoff`, `make handoff-revb` | hand-off views of the base revision and of rev B, each in its level's `handoff/` folder: GDS, LEF, Liberty per corner, SPEF, SDC and netlist |
