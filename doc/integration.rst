@@ -52,7 +52,9 @@ budgets. Only the positions along the edges differ, since the outline is
 larger. The figures here come from the release 2.0 sign-off run of commit
 7b9c8fd (run record *Release 2.0 sign-off*), in which both four-lane
 revisions were built from an empty build folder, and from ``make
-clock-skew``, ``make scan-sim`` and ``make pin-table`` in that run. ``make handoff LEVEL=jd_solver_lanes4``
+clock-skew``, ``make scan-sim`` and ``make pin-table`` in that run. ``make
+release`` on the same commit passed the release bars at all four levels with
+the same figures. ``make handoff LEVEL=jd_solver_lanes4``
 and ``make handoff-revb LEVEL=jd_solver_lanes4`` build its views, named after
 the level.
 

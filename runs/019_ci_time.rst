@@ -250,4 +250,13 @@ lane counts in 953 s (two lanes 953 s, four lanes 864 s). The four-lane
 two-lane ``signoff-ci`` (412 s), the four-lane ``ci-flow`` (421 s) and the
 two-lane ``ci-flow`` (203 s).
 
-Not measured: the whole CI alone on the machine.
+Commit fd65bcb, alone
+---------------------
+
+``.ci/run`` in a fresh clone of commit fd65bcb (docs and run records only,
+from 7b9c8fd), with an empty HOME, started once ``make release`` had ended
+and with nothing else running, passed both lane counts in 621 s (two lanes
+621 s, four lanes 500 s, side by side). The longest steps were the two-lane
+``signoff-ci`` (290 s), the four-lane ``ci-flow`` (222 s) and ``ci-early``
+(107 s), and the two-lane ``ci-flow`` (87 s). That is inside the aim of 30
+minutes on an idle machine.

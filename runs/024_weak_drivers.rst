@@ -92,3 +92,47 @@ whole sign-off run of the new two-lane layout are in the run record
 
 Not checked here: shift mode and power on the 0.6 ns layout, which the sign-off
 runs cover.
+
+Two lanes at commit 7b9c8fd
+---------------------------
+
+With the products built apart (run record *Products built apart*), the
+two-lane block's sign-off setup slack fell from +0.844 to +0.630 ns. Its
+sign-off report (``make signoff`` of commit 7b9c8fd, ``func`` at the slow
+corner) and the flow's saved stages of the same run were read; nothing was
+rerun.
+
+The worst path again runs from a correlator operand register
+(``u_correlator.operand_x[1]``) to a product register of MAC 3
+(``product_ii[22]``):
+
+=====================================  ============  =====================
+part of the path                       time          note
+=====================================  ============  =====================
+launch clock at the operand register   2.811 ns      through the operand
+                                                     gate's branch
+capture clock at the product register  2.476 ns      0.335 ns earlier,
+                                                     0.096 ns of it shared
+data path, clock to D                  6.146 ns      6.60 ns at release 1.1
+``rebuffer26779`` (``inv_1``)          0.467 ns      60.1 fF, 0.35 ns slew
+``rebuffer27787`` (``buf_1``)          0.532 ns      65.1 fF, 0.42 ns slew
+=====================================  ============  =====================
+
+So the data path is 0.45 ns shorter than release 1.1's worst path, and the
+slew limit of 0.6 ns holds on both weak drivers; what the path lost is the
+clock, whose launch branch through the operand register's gate arrives
+0.24 ns later than the capture branch beyond their common part.
+
+The two size-1 cells were made by the setup repair of the placement stage
+(they are absent from ``3_2_stitch.odb`` and present in ``3_3_place.odb``,
+read with the layout tool), on ideal clocks, where the skew of this pair is
+not yet known and the path had more than the repair's margin of 0.05 ns. On
+the flow's own extraction the final database meets setup by +0.815 ns, 0.185
+ns more than sign-off, and no repair after the tree saw a path within its
+margin. This is the cause named above (the flow times on lighter parasitics
+than sign-off, and repairs only paths inside its margin), not the slew limit.
+
+Not tried: timing the flow's repairs on sign-off's capacitance scaling, or a
+larger setup margin after the tree. Either changes every level's layout and
+needs a whole ``make signoff`` of all four levels; the two-lane block meets
+its target with +0.630 ns, and release 2.0 was judged on commit 7b9c8fd.

@@ -265,3 +265,45 @@ still running when the run record was committed.
 Sign-off's equivalence of four-lane rev B passed in this run, as in the
 check alone on the working folder (run record *Products built apart*).
 ``make release`` was not run on commit 7b9c8fd.
+
+Release bars of commit 7b9c8fd
+------------------------------
+
+In the same clone, after the resumed level, the strict antenna deck ran again
+on four-lane rev B's GDS, with the command that ``make antenna-strict`` runs
+for it:
+
+.. code-block:: text
+
+   PASS antennas: 31 rules of the strict deck, no marker on build/jd_solver_lanes4_revb/6_final.gds
+   antenna revb exit 0 after 2430 s
+
+``make release`` then ran in the same clone, on the same commit and on the
+stages of that ``make signoff``, with nothing else heavy on the machine but
+the extra DRC rules below during its first 80 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS jd_solver: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS jd_solver_revb: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS jd_solver_lanes4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS jd_solver_lanes4_revb: 31 passed; not applicable: rebuilt, levels, faults
+   release exit 0 after 7984 s
+
+Its figures equal those of the ``make signoff`` run: setup slack +0.630 and
++0.719 ns, hold slack +0.074 and +0.073 ns, power 82.4 and 140.3 mW, 81,714
+and 134,568 synthesized cells at two and four lanes, eight carrier-sectors
+at four lanes. Each rev B's ``frozen`` table passed (8 of 8 items at four
+lanes). Sign-off notes that the kit's extra rules were not run, since each
+level is a release of over 10,000 cells.
+
+The extra DRC rules at two lanes
+--------------------------------
+
+``make drc-extra`` (two lanes) was started beside ``make release``, its
+processes at niceness 10 and first in the kernel's choice when memory runs
+out. Its eight KLayout runs took 3 to 4 GB each; when ``make release`` judged
+the four-lane base revision, the kernel ended five of its processes, one
+after the other, and the run failed after 1,376 s with no verdict. The
+remaining KLayout runs were stopped. ``make release`` went on untouched.
+These rules have not run on the present layouts.

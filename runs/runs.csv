@@ -56,3 +56,8 @@ release 2.0 7b9c8fd two lanes,Release 2.0 sign-off,2,sign-off,0.630,0.000,0.074,
 release 2.0 7b9c8fd two lanes rev B,Release 2.0 sign-off,2,sign-off,0.630,0.000,0.074,,0,4558869
 release 2.0 7b9c8fd four lanes,Release 2.0 sign-off,4,sign-off,0.719,0.000,0.073,,0,6794986
 release 2.0 7b9c8fd four lanes rev B,Release 2.0 sign-off,4,sign-off (resumed),0.719,0.000,0.073,,0,6794986
+release 2.0 7b9c8fd two lanes release bars,Release 2.0 sign-off,2,release,0.630,0.000,0.074,,0,4558869
+release 2.0 7b9c8fd two lanes rev B release bars,Release 2.0 sign-off,2,release,0.630,0.000,0.074,,0,4558869
+release 2.0 7b9c8fd four lanes release bars,Release 2.0 sign-off,4,release,0.719,0.000,0.073,,0,6794986
+release 2.0 7b9c8fd four lanes rev B release bars,Release 2.0 sign-off,4,release,0.719,0.000,0.073,,0,6794986
+release 2.0 7b9c8fd two lanes extra DRC,Release 2.0 sign-off,2,extra DRC rules (out of memory),,,,,,4558869

@@ -34,41 +34,42 @@ block of releases 1.0 and 1.1, which stays signed off. The four levels are
 `jd_solver_revb`; `make signoff` builds and judges all four, and `make
 release` applies the release bars to all four.
 
-Release 2.0 is to build from commit 7b9c8fd, and is not yet released: `make
-release` has not run on that commit. One `make signoff` of all four levels
-ran from a fresh clone of it with an empty build folder (run record "Release
-2.0 sign-off", section "Commit 7b9c8fd"); the machine's disk ran full during
-the last level, which was resumed in the same clone:
+Release 2.0 builds from commit 7b9c8fd. One `make signoff` of all four
+levels ran from a fresh clone of it with an empty build folder (run record
+"Release 2.0 sign-off", section "Commit 7b9c8fd"); the machine's disk ran
+full during the last level, which was resumed in the same clone. `make
+release` then ran in that clone on the same commit and passed the release
+bars at all four levels in 7,984 s (same record, section "Release bars of
+commit 7b9c8fd"):
 
-| level | verdict in that run |
-| --- | --- |
-| `jd_solver` | SIGNOFF PASS, 30 checks, record included |
-| `jd_solver_revb` | SIGNOFF PASS, 31 checks |
-| `jd_solver_lanes4` | SIGNOFF PASS, 30 checks, record included |
-| `jd_solver_lanes4_revb` | SIGNOFF PASS, 31 checks, in the resumed run |
+| level | `make signoff` | `make release` |
+| --- | --- | --- |
+| `jd_solver` | SIGNOFF PASS, 30 checks, record included | SIGNOFF PASS, 30 checks |
+| `jd_solver_revb` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+| `jd_solver_lanes4` | SIGNOFF PASS, 30 checks, record included | SIGNOFF PASS, 30 checks |
+| `jd_solver_lanes4_revb` | SIGNOFF PASS, 31 checks, in the resumed run | SIGNOFF PASS, 31 checks |
 
-In that run every project check passed at both lane counts: scan shift
-through all 16 chains of both revisions, the four-state reset simulation, the
-LANES = 3 and 4 runs, eqcheck of the routed netlists and of rev B against its
-patched RTL, the floorplan and starting utilization, clock insertion and
-skew, the worst paths by group, current density, and the strict antenna deck
-on the final GDS of both two-lane revisions and of the four-lane base
-revision. The deck on four-lane rev B's GDS was still running when this
-commit was made (run record "Release 2.0 sign-off").
-
-`make release` (about two hours for the four levels) was not started after
-the resumed run, to land the session's work within its time.
+In the `make signoff` run every project check passed at both lane counts:
+scan shift through all 16 chains of both revisions, the four-state reset
+simulation, the LANES = 3 and 4 runs, eqcheck of the routed netlists and of
+rev B against its patched RTL, the floorplan and starting utilization, clock
+insertion and skew, the worst paths by group, current density, and the
+strict antenna deck on the final GDS of both two-lane revisions and of the
+four-lane base revision. The deck on four-lane rev B's GDS was stopped
+before its end in that run and ran again in the same clone: no marker
+(2,430 s).
 
 Sign-off's equivalence of four-lane rev B, undecided on commit 433e5ae (134
 product registers), passes since each lane MAC's products are built as a
 module of their own, alike in both revisions (run record "Products built
-apart"). CI (`.ci/run`, fresh clone of 7b9c8fd, empty HOME) passed both lane
-counts in 953 s beside that sign-off run.
+apart"). CI (`.ci/run`, fresh clone of commit fd65bcb, which changes only
+docs and run records from 7b9c8fd, empty HOME) passed both lane counts in
+621 s alone on the machine (run record "CI run time").
 
 The run records are "Four-lane floorplan", "Weak drivers after repair", "Bench
 time at four lanes", "Four-lane sign-off", "Products built apart", "Release
 2.0 sign-off" and "CI run time" in `runs/`, and the table below comes from
-the sign-off run of commit 7b9c8fd.
+the sign-off run of commit 7b9c8fd; the release run gave the same figures.
 
 The top's `LANES` comes from the define `JD_LANES`, which the four-lane
 design files set to 4. The one RTL change of release 2.0 moves each lane
@@ -121,20 +122,23 @@ sign-off".
 
 ## Open items and what is not checked
 
-- Release 2.0 needs `make release` on commit 7b9c8fd, whose `make signoff`
-  passed (resumed once after the disk ran full). Until its bars pass, release
-  2.0 is not released.
-- The kit's extra DRC rules (`make drc-extra`) have not run to their end at
-  four lanes: the one attempt needed about 25 GB beside a sign-off run and was
-  stopped, and it was not run again alone. They passed on an earlier two-lane
-  layout (run record "Strict antennas and the extra DRC rules") and have not
-  run on the present layouts. The strict antenna deck on the whole GDS of
-  every level, `make worst-paths`, `make current-density`, the floorplan
-  check and scan shift passed in the run of commit 7b9c8fd.
+- The kit's extra DRC rules (`make drc-extra`), which sign-off leaves out of
+  a release of this size, have not run to their end on the present layouts.
+  At four lanes the one attempt needed about 25 GB beside a sign-off run and
+  was stopped; at two lanes the attempt beside `make release` of commit
+  7b9c8fd ran out of memory (its processes were the kernel's first pick, so
+  the release run went on) and was stopped (run record "Release 2.0
+  sign-off"). They passed on an earlier two-lane layout (run record "Strict
+  antennas and the extra DRC rules").
 - The two-lane block's setup slack fell from +0.844 to +0.630 ns with the
-  new synthesis; its worst path is again the correlator's multiplier, with
-  two weak drivers (an `sg13g2_inv_1` and an `sg13g2_buf_1`, 0.47 and 0.53 ns)
-  on its first nets. The cause was not looked into in this release.
+  new synthesis. Its worst path, the correlator's multiplier again, has a
+  data path 0.45 ns shorter than release 1.1's, but its launch clock arrives
+  0.24 ns after its capture clock beyond their common part, and two size-1
+  drivers (0.47 and 0.53 ns, within the 0.6 ns slew limit) left by the
+  placement stage's setup repair, which never saw the path within its margin
+  on the flow's lighter parasitics (run record "Weak drivers after repair",
+  section "Two lanes at commit 7b9c8fd"). A flow change for it was not tried
+  in release 2.0.
 - The four-lane block's worst setup path is the reciprocal unit's
   denominator (+0.719 ns); hold is met by 0.073 ns at the fast corner.
 - CI's strict antenna check on a bad input uses a drawn gate on a long net
@@ -147,8 +151,6 @@ sign-off".
   those releases carry the fault.
 - The bench's mutant survivors (five at two lanes, three at four) are listed
   in `signoff/pending` (the project's own rows, without a colon) with the reason why no run at the ports can show them.
-- CI's time alone on the machine was not measured; its last run here (953 s,
-  commit 7b9c8fd) shared the machine with sign-off (run record "CI run time").
 - The two-lane block keeps release 1.0's outline, so it starts at 52.8%
   utilization.
 - Not checked at all: crosstalk, dynamic drop, current density of signal
