@@ -532,7 +532,8 @@ What was not checked
 * Metal density. The block has no metal fill, and the density rules were not
   run, so fill is left to the chip. The signing runs also left out the kit's
   extra DRC rules, which passed with no marker in a separate run on the same
-  layouts of both revisions (``make drc-extra``). The SRAMs are black boxes to
+  layouts of both revisions (``make drc-extra``; for release 2.0, 862 rules on
+  the GDS of all four levels of commit 7b9c8fd). The SRAMs are black boxes to
   DRC and LVS.
 * A capture mode. The constraints cover functional operation and scan shift.
   A capture cycle with ``test_mode`` = 1 and ``scan_en`` = 0 has no mode of its

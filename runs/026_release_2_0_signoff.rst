@@ -307,3 +307,38 @@ the four-lane base revision, the kernel ended five of its processes, one
 after the other, and the run failed after 1,376 s with no verdict. The
 remaining KLayout runs were stopped. ``make release`` went on untouched.
 These rules have not run on the present layouts.
+
+The extra DRC rules at four lanes, commit 7b9c8fd
+-------------------------------------------------
+
+After ``make release`` and CI had ended, ``make drc-extra
+LEVEL=jd_solver_lanes4`` ran in the same clone with nothing else on the
+machine. Its two sign-off runs (three KLayout runs each) took up to 43 of the
+machine's 47 GB:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5867 s      (jd_solver_lanes4)
+   PASS  drc          3 of 3 items passed, 5862 s      (jd_solver_lanes4_revb)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   drc-extra four lanes exit 0 after 5872 s
+
+Each ran 862 KLayout rules with no marker, and found no shape of the database
+missing from the GDS. This is the first time these rules ran to their end at
+four lanes.
+
+The extra DRC rules at two lanes, again
+---------------------------------------
+
+``make drc-extra`` (two lanes) then ran again in the same clone, alone:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3343 s      (jd_solver)
+   PASS  drc          3 of 3 items passed, 3366 s      (jd_solver_revb)
+   drc-extra two lanes exit 0 after 3371 s
+
+Each ran 862 KLayout rules with no marker. The extra rules now pass on the
+GDS of all four levels of commit 7b9c8fd.
+

@@ -61,3 +61,5 @@ release 2.0 7b9c8fd two lanes rev B release bars,Release 2.0 sign-off,2,release,
 release 2.0 7b9c8fd four lanes release bars,Release 2.0 sign-off,4,release,0.719,0.000,0.073,,0,6794986
 release 2.0 7b9c8fd four lanes rev B release bars,Release 2.0 sign-off,4,release,0.719,0.000,0.073,,0,6794986
 release 2.0 7b9c8fd two lanes extra DRC,Release 2.0 sign-off,2,extra DRC rules (out of memory),,,,,,4558869
+release 2.0 7b9c8fd four lanes extra DRC,Release 2.0 sign-off,4,extra DRC rules,,,,,0,6794986
+release 2.0 7b9c8fd two lanes extra DRC again,Release 2.0 sign-off,2,extra DRC rules,,,,,0,4558869

@@ -57,7 +57,10 @@ insertion and skew, the worst paths by group, current density, and the
 strict antenna deck on the final GDS of both two-lane revisions and of the
 four-lane base revision. The deck on four-lane rev B's GDS was stopped
 before its end in that run and ran again in the same clone: no marker
-(2,430 s).
+(2,430 s). The kit's extra DRC rules, which sign-off leaves out of a release
+of this size, then ran alone in that clone (`make drc-extra` at both lane
+counts): 862 rules, no marker on the GDS of any of the four levels (5,872 s
+at four lanes, 3,371 s at two).
 
 Sign-off's equivalence of four-lane rev B, undecided on commit 433e5ae (134
 product registers), passes since each lane MAC's products are built as a
@@ -111,7 +114,7 @@ into the flow, at every level:
 | static IR drop | 3% per rail | 0.60% (7.25 mV) | 0.39% (4.73 mV) |
 | power on the workload (typical) | for the chip | 140.3 mW | 82.4 mW |
 | full scan and clock gating | required | 27,212 scan flops in 16 chains | 16,861 in 16 chains |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation |
+| DRC, LVS, antennas | clean | 0 markers (the kit's extra rules too), LVS clean, no antenna violation | 0 markers (extra rules too), LVS clean, no antenna violation |
 | clock insertion and skew (slow) | for the chip | mean 2.560 ns, skew 0.324 ns | mean 2.388 ns, skew 0.288 ns |
 | bench | coverage and mutant bars | 98.9% lines, 97.6% branches; mutants 93% all, 95% control | 98.9%, 97.6%; 93%, 85% |
 | rev B | at most 300 cells added or moved, proved | 159 added, none moved; proved by sign-off and by eqcheck against the RTL | 76 added, none moved; proved |
@@ -122,14 +125,6 @@ sign-off".
 
 ## Open items and what is not checked
 
-- The kit's extra DRC rules (`make drc-extra`), which sign-off leaves out of
-  a release of this size, have not run to their end on the present layouts.
-  At four lanes the one attempt needed about 25 GB beside a sign-off run and
-  was stopped; at two lanes the attempt beside `make release` of commit
-  7b9c8fd ran out of memory (its processes were the kernel's first pick, so
-  the release run went on) and was stopped (run record "Release 2.0
-  sign-off"). They passed on an earlier two-lane layout (run record "Strict
-  antennas and the extra DRC rules").
 - The two-lane block's setup slack fell from +0.844 to +0.630 ns with the
   new synthesis. Its worst path, the correlator's multiplier again, has a
   data path 0.45 ns shorter than release 1.1's, but its launch clock arrives
@@ -193,7 +188,7 @@ it they build the two-lane block. Rev B's targets follow the level.
 | `make pin-table` | the pin and supply tables of the integration notes, from the hand-off LEF |
 | `make signoff` | for both lane counts in turn: rebuilds the level and its rev B with their hand-off views, runs sign-off on both revisions, the strict antenna check and the project's own checks, and puts each revision's sign-off report beside its views |
 | `make release` | sign-off's release bars on all four levels, after `make signoff` |
-| `make drc-extra` | the kit's extra DRC rules on the final GDS of both revisions (over an hour each at two lanes) |
+| `make drc-extra` | the kit's extra DRC rules on the final GDS of both revisions, side by side: about an hour at two lanes, 100 minutes and about 43 GB at four, so run it alone |
 | `make antenna-strict` | the stricter antenna deck on the final GDS of both revisions, one after the other |
 | `make clock-skew`, `make worst-paths`, `make utilization` | clock insertion and skew, the worst path of each group (the buses to the lanes among them), utilization as specified |
 | `make congestion-map`, `make picture` | the global router's congestion over the die, and the placed layout |
