@@ -80,10 +80,11 @@ figure = "bench_carrier_sectors"
 min = 8
 
 # outline: under 7 mm2 with the macros, about 1.6:1 with the long side east-west;
-# the die area is fixed at this level's RTL freeze from 60% starting utilization
+# fixed at RTL freeze at 3280.32 x 2071.44 um, from 60% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 6999999
+min = 6794000
+max = 6796000
 
 [[goal]]
 figure = "die_aspect"
