@@ -15,6 +15,11 @@ LANE_SYNTHESIZE = $(GATESYN) tools/lane_synth.tcl
 # A layout stage is one session on one script; the stage's name selects the log.
 LAYOUT = $(LAYPNR) -threads $(THREADS) -no_splash -exit $(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 
+# Rev B's change in metal: the router's antenna cure may add repeaters, which a metal-only change
+# can't, so the ECO's detailed routes cure antennas with metal bridges alone.
+ECO_ROUTE_OPTIONS := -bridge_antennas
+export ECO_ROUTE_OPTIONS
+
 # Pictures come from OpenROAD's GUI without a display, GDS from KLayout.
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
 KLAYOUT_BATCH = $(KLAYOUT) -zz -r
