@@ -73,13 +73,15 @@ $(RESULTS)/2_3_pdn.odb: $(RESULTS)/floorplan.stamp | $(LOGS)
 	SCAN_STEP=swap $(call LAYOUT,2_2_scan,flow/scan.tcl)
 	$(call LAYOUT,2_3_pdn,flow/pdn.tcl)
 
-PLACE_INPUTS = $(RESULTS)/2_3_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl $(SDC_FILE)
+PLACE_INPUTS = $(RESULTS)/2_3_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl $(SDC_FILE)
 $(RESULTS)/place.stamp: $(RESULTS)/2_3_pdn.odb FORCE
 	$(call stamp,place,$(PLACE_INPUTS))
 $(RESULTS)/3_3_place.odb: $(RESULTS)/place.stamp | $(LOGS)
 	PLACE_STEP=global $(call LAYOUT,3_1_global,flow/place.tcl)
 	SCAN_STEP=stitch $(call LAYOUT,3_2_stitch,flow/scan.tcl)
-	PLACE_STEP=timing $(call LAYOUT,3_3_place,flow/place.tcl)
+	PLACE_STEP=timing $(call LAYOUT,3_3_timing,flow/place.tcl)
+	$(call LAYOUT,3_3_spares,flow/spares.tcl)
+	PLACE_STEP=repair $(call LAYOUT,3_3_place,flow/place.tcl)
 
 CTS_INPUTS = $(RESULTS)/3_3_place.odb $(FLOW_COMMON) flow/cts.tcl $(SDC_FILE)
 $(RESULTS)/cts.stamp: $(RESULTS)/3_3_place.odb FORCE
@@ -348,9 +350,9 @@ REVB_STAGES := $(addprefix $(REVB_RESULTS)/,eco.stamp 6_final.odb gds.stamp 6_fi
 $(REVB_STAGES): RESULTS := $(REVB_RESULTS)
 $(REVB_STAGES): LOGS := $(REVB_RESULTS)/logs
 
-ECO_INPUTS = $(ECO_BASE)/6_final.odb $(FLOW_COMMON) flow/eco_revb.tcl $(SDC_FILE)
+ECO_INPUTS = $(ECO_BASE)/6_final.odb $(FLOW_COMMON) flow/eco_revb.tcl flow/idle_cells.tcl $(SDC_FILE)
 $(REVB_RESULTS)/eco.stamp: FORCE
-	$(call stamp,eco,$(ECO_INPUTS))
+	$(call stamp,eco,$(ECO_INPUTS),$(ECO_ROUTE_OPTIONS))
 $(REVB_RESULTS)/6_final.odb: $(REVB_RESULTS)/eco.stamp
 	@mkdir -p $(LOGS)
 	ECO_BASE=$(ECO_BASE) $(call LAYOUT,6_final,flow/eco_revb.tcl)
@@ -402,10 +404,12 @@ MODES := func shift
 # The two-lane steps and the four-lane ones run side by side, each level in a make of its own at the
 # pinned thread count; a level's steps run in turn.
 CI_STEPS := lint model-check signoff-ci lanes-test ci-flow check-flow-bad ci-equiv ci-early check-floorplan \
-	check-floorplan-bad scan-sim reset-x current-density-bad lane-area-bad revb-equiv ci-early-revb scan-sim-revb
+	check-floorplan-bad check-spares check-spares-bad idle-cells-bad scan-sim reset-x current-density-bad lane-area-bad \
+	revb-equiv ci-early-revb scan-sim-revb check-spares-revb mask-xor mask-xor-bad
 # At four lanes sign-off's bench runs without coverage and mutants, which the two-lane level runs.
 # The strict antenna check's drawn bad input needs no layout; it runs beside the four-lane steps.
-CI_STEPS_LANES4 := signoff-ci ci-flow ci-equiv ci-early check-floorplan scan-sim antenna-strict-bad revb scan-sim-revb
+CI_STEPS_LANES4 := signoff-ci ci-flow ci-equiv ci-early check-floorplan check-spares scan-sim antenna-strict-bad revb \
+	scan-sim-revb check-spares-revb mask-xor
 
 # Rev B's patched sources are shared by both levels, so they are made once before the levels start.
 ci:
@@ -611,6 +615,67 @@ antenna-strict-bad:
 	@cat $(ANTENNA_BAD)/absent.txt
 	@echo "diodes' nets passed; missing diodes and missing GDS caught"
 
+# Spare cells
+# On the base revision: kinds and counts by region, ties of at most eight inputs, free outputs and
+# fixed status, with the spares' area and typical leakage. On rev B: the same for the spares left,
+# the spares used and left by region and kind, and the supply wiring against the base revision's.
+# The check must fail on a tie net of nine, a reserve group without its MUX2, an unfixed spare, a
+# connected spare output, a moved supply wire and a missing DEF.
+SPARE_CHECK = $(PYTHON) flow/check_spares.py --settings flow/settings.tcl \
+	--cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --lanes $(LANES) \
+	--liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SPARES_BAD := build/spares_bad$(TAG)
+
+.PHONY: check-spares check-spares-revb check-spares-bad idle-cells-bad mask-xor mask-xor-bad
+check-spares: $(FINAL).odb
+	@$(SPARE_CHECK) --def $(FINAL).def > $(RESULTS)/spares.txt; status=$$?; cat $(RESULTS)/spares.txt; exit $$status
+
+check-spares-revb:
+	@test -f $(REVB_RESULTS)/6_final.def || { echo "$(REVB_RESULTS)/6_final.def is missing; make revb builds it"; exit 1; }
+	@$(SPARE_CHECK) --def $(REVB_RESULTS)/6_final.def --used --base-def $(FINAL).def > $(REVB_RESULTS)/spares.txt; status=$$?; \
+	cat $(REVB_RESULTS)/spares.txt; exit $$status
+
+check-spares-bad: $(FINAL).odb
+	rm -rf $(SPARES_BAD) && mkdir -p $(SPARES_BAD)
+	$(PYTHON) tests/break_spares.py $(FINAL).def $(SPARES_BAD)
+	@for case in nine:tie_fanout missing:kinds placed:fixed connected:outputs grid:grid absent:input; do \
+		if $(SPARE_CHECK) --def $(SPARES_BAD)/$${case%%:*}.def \
+			$$(test $${case%%:*} = grid && echo --used --base-def $(FINAL).def) > $(SPARES_BAD)/$${case%%:*}.txt; then \
+			cat $(SPARES_BAD)/$${case%%:*}.txt; echo "the spare check passed on $${case%%:*}.def"; exit 1; fi; \
+		grep "^FAIL $${case##*:}:" $(SPARES_BAD)/$${case%%:*}.txt || { cat $(SPARES_BAD)/$${case%%:*}.txt; exit 1; }; \
+	done
+	@echo "tie net of nine, missing kind, unfixed spare, connected output, moved supply wire and missing DEF caught"
+
+# The ECO's rule that no buffer, delay cell or inverter drives nothing exempts unused spares and must
+# still catch a buffer that is not a spare.
+idle-cells-bad: $(FINAL).odb
+	@$(call LAYOUT_CHECK,$(RESULTS)/idle_buffer.log,tests/cases/idle_buffer.tcl)
+	@tail -n 2 $(RESULTS)/idle_buffer.log; grep -q '^IDLE PASS' $(RESULTS)/idle_buffer.log
+
+# Masks that rev B changes: the two revisions' GDS, layer by layer. Only interconnect layers may
+# differ; the check must fail on a drawn case with an added cell and on a missing GDS.
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MASK_XOR = $(PYTHON) flow/mask_xor.py --top $(DESIGN) --layers $(KIT_LAYERS) --threads $(MASK_XOR_THREADS)
+MASK_XOR_THREADS := 4
+MASKS_BAD := build/masks_bad$(TAG)
+mask-xor:
+	@test -f $(REVB_RESULTS)/6_final.gds || { echo "$(REVB_RESULTS)/6_final.gds is missing; make revb builds it"; exit 1; }
+	@$(MASK_XOR) $(FINAL).gds $(REVB_RESULTS)/6_final.gds > $(REVB_RESULTS)/masks.txt; status=$$?; \
+	grep -v ' same$$' $(REVB_RESULTS)/masks.txt; exit $$status
+
+mask-xor-bad:
+	rm -rf $(MASKS_BAD) && mkdir -p $(MASKS_BAD)
+	$(PYTHON) tests/draw_mask_case.py $(MASKS_BAD) --top $(DESIGN)
+	@$(MASK_XOR) $(MASKS_BAD)/base.gds $(MASKS_BAD)/metal_only.gds > $(MASKS_BAD)/metal_only.txt \
+		|| { cat $(MASKS_BAD)/metal_only.txt; echo "a metal-only change failed"; exit 1; }
+	@if $(MASK_XOR) $(MASKS_BAD)/base.gds $(MASKS_BAD)/added_cell.gds > $(MASKS_BAD)/added_cell.txt; then \
+		cat $(MASKS_BAD)/added_cell.txt; echo "an added cell passed"; exit 1; fi
+	@grep '^FAIL masks:' $(MASKS_BAD)/added_cell.txt
+	@if $(MASK_XOR) $(MASKS_BAD)/base.gds $(MASKS_BAD)/absent.gds > $(MASKS_BAD)/absent.txt; then \
+		echo "a missing GDS passed"; exit 1; fi
+	@grep '^FAIL input:' $(MASKS_BAD)/absent.txt
+	@echo "metal-only case passed; added cell and missing GDS caught"
+
 # Current density of the supply grid
 # Sign-off's drop analysis writes the current of every grid segment but holds none to a limit, so the
 # segments of the last whole run of each level are held to the kit's DC limits here.
@@ -668,7 +733,7 @@ drc-extra:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN := revb-equiv ci-equiv utilization clock-skew worst-paths current-density scan-sim scan-sim-revb reset-x lanes-test \
-	check-floorplan
+	check-floorplan check-spares check-spares-revb mask-xor
 
 .PHONY: signoff signoff-level signoff-base signoff-revb
 

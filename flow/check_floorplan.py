@@ -236,6 +236,9 @@ def check(design, settings, sizes, check):
     spine = float(settings["floorplan.spine"])
     in_spine = [name for name, (x0, y0, x1, y1) in boxes.items() if x1 > middle - spine / 2 + 0.01 and x0 < middle + spine / 2 - 0.01]
     check.item("spine", not in_spine, f"no macro within the {spine:g} um spine" if not in_spine else "macro in the spine: " + in_spine[0])
+    # The strip in front of each store's pin edge is general room: capped, with free area, and no spare
+    # cell in it, since the write-back groups of spares stand at the write-back registers.
+    spare_prefix = settings["spares.prefix"]
     stores = [boxes[name] for name, macro in macros.items() if macro["master"] == store]
     width = float(settings["floorplan.writeback_width"])
     depth = float(settings["floorplan.writeback_depth"])
@@ -247,10 +250,13 @@ def check(design, settings, sizes, check):
                      and b[0] <= float(settings["floorplan.writeback_density"]) for b in design["blockages"])
         used = sum(overlap(box_of(c, sizes, units), region) for c in cells.values() if c["x"] is not None and c["master"] in sizes)
         free = width * depth - used
-        room.append((capped, free))
+        spares = sum(1 for name, c in cells.items() if name.startswith(spare_prefix) and c["x"] is not None
+                     and c["master"] in sizes and overlap(box_of(c, sizes, units), region) > 0)
+        room.append((capped, free, spares))
     need = float(settings["floorplan.writeback_free_area"])
-    check.item("writeback_room", bool(room) and all(capped and free >= need for capped, free in room),
-               ", ".join(f"{'capped' if capped else 'uncapped'} {free:.0f} um2 free" for capped, free in room) + f" (need {need:g})")
+    check.item("writeback_room", bool(room) and all(capped and free >= need and not spares for capped, free, spares in room),
+               ", ".join(f"{'capped' if capped else 'uncapped'} {free:.0f} um2 free, {spares} spare cells"
+                         for capped, free, spares in room) + f" (need {need:g} um2 free and no spare)")
 
     # Pass-through corridor
     row_height = float(settings["floorplan.row_height"])

@@ -1,6 +1,10 @@
-# Rev B on the base revision's final database: each lane's iterate is gated with wb_active
+# Rev B on the base revision's final database, in metal alone: each lane's iterate is gated with
+# wb_active by spare cells of the base revision, which are connected and routed on Metal1 to Metal5.
+# No cell is added, removed, moved or resized, fill and diodes included; the script stops if one
+# would be.
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] idle_cells.tcl]
 
 # The ECO runs beside other work, so it takes make's THREADS and not the flow's own count.
 set_thread_count $::env(THREADS)
@@ -13,36 +17,190 @@ routing_setup
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set gate_master [$db findMaster sg13g2_and2_1]
-set enable_buffer [$db findMaster sg13g2_buf_2]
 set enable_fanout 8
-set cell_limit 300
+set dbu [$block getDefUnits]
 
-# Start state, for the count of added and moved cells
-# Fill cells are left out, because they are taken out and put back around the new cells.
-proc cell_places {} {
-    set places [dict create]
+# Start state of every cell, fill included: master, place and orientation
+proc cell_states {} {
+    set states [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-        dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
-    return $places
+    return $states
 }
 
+# Cells added, removed, moved and resized since the start
 proc count_changes {start} {
+    set now [cell_states]
     set added 0
+    set removed 0
     set moved 0
-    dict for {name place} [cell_places] {
+    set resized 0
+    dict for {name state} $now {
         if {![dict exists $start $name]} {
             incr added
-        } elseif {$place ne [dict get $start $name]} {
-            incr moved
+            continue
         }
+        set was [dict get $start $name]
+        if {[lindex $state 0] ne [lindex $was 0]} { incr resized }
+        if {[lrange $state 1 end] ne [lrange $was 1 end]} { incr moved }
     }
-    list $added $moved
+    dict for {name state} $start {
+        if {![dict exists $now $name]} { incr removed }
+    }
+    list $added $removed $moved $resized
 }
 
-set start_cells [cell_places]
+# Stops if any cell was added, removed, moved or resized
+proc hold_cells {start when} {
+    lassign [count_changes $start] added removed moved resized
+    puts "ECO cells $when: $added added, $removed removed, $moved moved, $resized resized"
+    if {$added + $removed + $moved + $resized} {
+        error "ECO $when: $added cells added, $removed removed, $moved moved and $resized resized, where none may be"
+    }
+    list $added $removed $moved $resized
+}
+
+set start_cells [cell_states]
+
+# Unused spares by kind
+# A spare is unused while every signal input is on a tie net of a spare tie cell and its output is
+# free. Each entry is {inst x y}, x and y at the cell's centre.
+set spare_kind [dict create]
+foreach {kind master} $spares(kinds) { dict set spare_kind $master $kind }
+set pool [dict create]
+foreach {kind master} $spares(kinds) { dict set pool $kind {} }
+proc is_tie_net {net} {
+    global spares
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $spares(tie_cell)
+                && [string match $spares(prefix)* [[$iterm getInst] getName]]} { return 1 }
+    }
+    return 0
+}
+foreach inst [$block getInsts] {
+    if {![string match $spares(prefix)* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![dict exists $spare_kind $master]} continue
+    set unused 1
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set unused 0 }
+        if {[$iterm isInputSignal] && ![is_tie_net [$iterm getNet]]} { set unused 0 }
+    }
+    if {!$unused} continue
+    set box [$inst getBBox]
+    dict lappend pool [dict get $spare_kind $master] \
+        [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set pool_start [dict create]
+dict for {kind spares_left} $pool {
+    if {![llength $spares_left]} { error "no unused spare $kind in the base revision" }
+    dict set pool_start $kind [llength $spares_left]
+}
+
+# take_spare(kind, x, y): the nearest unused spare of the kind, with its inputs taken off their tie
+# nets. A tie net left without a load stays on its tie cell: sign-off counts a cell left with no
+# connection at all as a removed cell (8 at two lanes in the first trial, where such nets were
+# deleted), and rev B removes none. A tie net with its driver and no load passes sign-off's
+# structure check.
+set touched_nets {}
+set emptied_ties 0
+set used_spares {}
+proc take_spare {kind x y} {
+    global pool touched_nets used_spares
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach entry [dict get $pool $kind] {
+        lassign $entry inst sx sy
+        set distance [expr {hypot($sx - $x, $sy - $y)}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    if {$best < 0} { error "no unused spare $kind is left; the base revision's mix must change" }
+    set inst [lindex [dict get $pool $kind] $best 0]
+    dict set pool $kind [lreplace [dict get $pool $kind] $best $best]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        $net setDoNotTouch 0
+        $iterm disconnect
+        set loads 0
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} { incr loads }
+        }
+        if {$loads == 0} { incr ::emptied_ties }
+        lappend touched_nets $net
+    }
+    lappend used_spares [list $inst $kind $best_distance]
+    return $inst
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# spare_tree(sinks, limit, prefix): a tree of spare buffers to the sinks {iterm x y}, each buffer the
+# spare nearest the centre of its group; returns the buffers used and the top level's sinks, which
+# are left for the caller to connect.
+proc spare_tree {sinks limit prefix} {
+    set block [ord::get_db_block]
+    set used 0
+    set level 0
+    while {[llength $sinks] > $limit} {
+        set next {}
+        foreach group [split_groups $sinks $limit] {
+            lassign [middle $group] x y
+            set buffer [take_spare buf $x $y]
+            set net [odb::dbNet_create $block "${prefix}_${level}_$used"]
+            [$buffer findITerm X] connect $net
+            foreach sink $group { [lindex $sink 0] connect $net }
+            lassign [centre $buffer] bx by
+            lappend next [list [$buffer findITerm A] $bx $by]
+            incr used
+        }
+        set sinks $next
+        incr level
+    }
+    list $used $sinks
+}
+
+# middle(sinks): the mean place of the sinks {iterm x y}
+proc middle {sinks} {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 2]}]
+    }
+    list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+}
+
+# spare_repeaters(net, x0, y0, x1, y1, prefix): where the leg from (x0, y0) to (x1, y1) is longer than
+# the set spacing, the spare buffers nearest even steps along it carry the net; returns the net at
+# the far end and the buffers used.
+proc spare_repeaters {net x0 y0 x1 y1 prefix} {
+    global eco dbu
+    set block [ord::get_db_block]
+    set count [expr {int(hypot($x1 - $x0, $y1 - $y0) / ($eco(repeater_spacing) * $dbu))}]
+    for {set k 1} {$k <= $count} {incr k} {
+        set f [expr {double($k) / ($count + 1)}]
+        set buffer [take_spare buf [expr {round($x0 + $f * ($x1 - $x0))}] [expr {round($y0 + $f * ($y1 - $y0))}]]
+        set next [odb::dbNet_create $block "${prefix}_$k"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $next
+        lappend ::touched_nets $net
+        set net $next
+    }
+    list $net $count
+}
 
 # Write-back registers by lane
 # Odb keeps the escapes of bus brackets in net names, so the patterns match a backslash before them.
@@ -60,7 +218,6 @@ if {[dict size $iterate_nets] == 0 || [dict size $iterate_nets] != [dict size $e
     error "found iterates of [dict size $iterate_nets] lanes and wb_active of [dict size $enable_nets]"
 }
 
-remove_fillers
 global_route -start_incremental
 
 # Gates between each iterate register and its former loads
@@ -112,9 +269,6 @@ proc scan_inputs {net inverted} {
     return $found
 }
 
-set scan_delay [$db findMaster sg13g2_dlygate4sd3_1]
-set scan_inverter [$db findMaster sg13g2_inv_1]
-set touched_nets {}
 foreach lane [lsort -integer [dict keys $iterate_nets]] {
     set nets [dict get $iterate_nets $lane]
     if {[llength $nets] != 32} { error "lane $lane has [llength $nets] iterate bits, 32 expected" }
@@ -148,7 +302,9 @@ foreach lane [lsort -integer [dict keys $iterate_nets]] {
             }
         }
 
-        set gate [odb::dbInst_create $block $gate_master revb_lane${lane}_gate_${part}_${bit}]
+        set register [$driver getInst]
+        lassign [centre $register] x y
+        set gate [take_spare and2 $x $y]
         set gated_net [odb::dbNet_create $block revb_lane${lane}_iterate_${part}_${bit}]
         foreach iterm $loads {
             $iterm disconnect
@@ -156,121 +312,126 @@ foreach lane [lsort -integer [dict keys $iterate_nets]] {
         }
         [$gate findITerm A] connect $net
         [$gate findITerm X] connect $gated_net
-
-        set register [$driver getInst]
-        lassign [$register getLocation] x y
-        $gate setLocation $x $y
-        $gate setPlacementStatus PLACED
-        lappend enable_sinks [list [$gate findITerm B] $x $y]
-        lappend touched_nets $net
+        lassign [centre $gate] gx gy
+        lappend enable_sinks [list [$gate findITerm B] $gx $gy]
+        lappend touched_nets $net $gated_net
 
         set count 0
         foreach found $deep_scan {
             lassign $found scan_pin inverted
-            set master [expr {$inverted ? $scan_inverter : $scan_delay}]
             set name revb_lane${lane}_scan_${part}_${bit}_$count
-            set cell [odb::dbInst_create $block $master $name]
+            lassign [centre [$scan_pin getInst]] sx sy
+            set cell [take_spare [expr {$inverted ? "inv" : "dly"}] $sx $sy]
             set cell_net [odb::dbNet_create $block ${name}_net]
-            lappend touched_nets [$scan_pin getNet]
+            lappend touched_nets [$scan_pin getNet] $cell_net
             $scan_pin disconnect
             $scan_pin connect $cell_net
             [$cell findITerm A] connect $net
             [$cell findITerm [expr {$inverted ? "Y" : "X"}]] connect $cell_net
-            lassign [[$scan_pin getInst] getLocation] sx sy
-            $cell setLocation $sx $sy
-            $cell setPlacementStatus PLACED
             incr count
         }
     }
 
-    # wb_active fans out to 32 gates, so it gets a buffer tree within the fanout limit. The register
-    # keeps the loads it already has, which can leave no room for the tree's first level, so the tree
-    # hangs from one buffer beside the register and adds a single load to it.
+    # wb_active fans out to 32 gates, so it gets a tree of spare buffers within the fanout limit. The
+    # register keeps the loads it already has, which can leave no room for the tree's first level, so
+    # the tree hangs from the spare buffer nearest the register and adds a single load to it.
     set enable_driver ""
     foreach iterm [$enable_net getITerms] {
         if {[$iterm isOutputSignal]} { set enable_driver $iterm }
     }
     if {$enable_driver eq ""} { error "[$enable_net getName] has no driver" }
-    lassign [[$enable_driver getInst] getLocation] x y
-    set root [odb::dbInst_create $block $enable_buffer revb_lane${lane}_active_root]
+    lassign [centre [$enable_driver getInst]] x y
+    set root [take_spare buf $x $y]
     set root_net [odb::dbNet_create $block revb_lane${lane}_active_root_net]
     [$root findITerm A] connect $enable_net
     [$root findITerm X] connect $root_net
-    $root setLocation $x $y
-    $root setPlacementStatus PLACED
-    build_buffer_tree $root_net $enable_sinks [$enable_buffer getName] $enable_fanout revb_lane${lane}_active
-    lappend touched_nets $enable_net $root_net
-    puts "lane $lane: [llength $nets] iterate bits gated by [$enable_net getName]"
+    lassign [spare_tree $enable_sinks $enable_fanout revb_lane${lane}_active] buffers top
+    # A long leg from the root to the tree gets repeaters, so that no size-1 or size-2 spare drives it
+    # alone against the slew limit.
+    lassign [centre $root] rx ry
+    lassign [middle $top] tx ty
+    lassign [spare_repeaters $root_net $rx $ry $tx $ty revb_lane${lane}_active_leg] far repeaters
+    foreach sink $top { [lindex $sink 0] connect $far }
+    lappend touched_nets $enable_net $root_net $far
+    puts "lane $lane: [llength $nets] iterate bits gated by [$enable_net getName],\
+        [expr {$buffers + $repeaters + 1}] spare buffers ($repeaters repeaters)"
 }
 
-# No buffer, delay cell or inverter may be left driving nothing
-set idle {}
-foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ([llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0)} {
-            lappend idle [$inst getName]
-        }
-    }
-}
-if {[llength $idle]} { error "[llength $idle] cells drive nothing, such as [lrange $idle 0 4]" }
-
-# Legal places for the new cells alone
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match revb_* [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-global_connect
-check_placement
-
-# Added and moved cells against the change order's limit
-lassign [count_changes $start_cells] added moved
-puts "ECO cells: $added added, $moved moved"
-if {$added + $moved > $cell_limit} { error "ECO adds or moves [expr {$added + $moved}] cells, over $cell_limit" }
+# No buffer, delay cell or inverter may be left driving nothing; unused spares stand so by design.
+check_idle_cells $spares(prefix)
+hold_cells $start_cells "after the edits"
 
 # Routing of the touched nets
-foreach inst [$block getInsts] {
-    if {![string match revb_* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
+# The used spares' nets and every net that lost or gained a pin lose their wires and are routed anew,
+# in metal only. The router's own antenna cure may add repeaters, so its options (ECO_ROUTE_OPTIONS,
+# from the tool settings) keep it to metal bridges.
+foreach entry $used_spares {
+    foreach iterm [[lindex $entry 0] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched_nets $net }
     }
 }
-foreach net [lsort -unique $touched_nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+proc reroute {nets} {
+    foreach net [lsort -unique $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
 }
+reroute $touched_nets
 global_route -end_incremental
-detailed_route -output_drc $results/6_eco_drc.rpt
+detailed_route {*}$::env(ECO_ROUTE_OPTIONS) -output_drc $results/6_eco_drc.rpt
+hold_cells $start_cells "after routing"
 
-for {set round 0} {$round < $route(antenna_rounds)} {incr round} {
-    if {[check_antennas -report_file $results/6_eco_antennas.rpt] == 0} break
-    repair_antennas $route(antenna_cell)
-    detailed_route -output_drc $results/6_eco_drc.rpt
+# Antennas that bridges leave get the nearest unused spare diode at the gate that breaks the rule,
+# and the net is routed again; a cell added by any step stops the script.
+proc antenna_nets {nets} {
+    set found {}
+    foreach net [lsort -unique $nets] {
+        if {[check_antennas -net [$net getName]] > 0} { lappend found $net }
+    }
+    return $found
 }
-check_antennas -report_file $results/6_eco_antennas.rpt
+set diodes 0
+for {set round 0} {$round < $route(antenna_rounds)} {incr round} {
+    set violating [antenna_nets $touched_nets]
+    if {![llength $violating]} break
+    global_route -start_incremental
+    foreach net $violating {
+        set sink ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { set sink [$iterm getInst] }
+        }
+        lassign [centre $sink] x y
+        set diode [take_spare diode $x $y]
+        [$diode findITerm A] connect $net
+        incr diodes
+    }
+    reroute $violating
+    global_route -end_incremental
+    detailed_route {*}$::env(ECO_ROUTE_OPTIONS) -output_drc $results/6_eco_drc.rpt
+    hold_cells $start_cells "after antenna round [expr {$round + 1}]"
+}
+set left [check_antennas -report_file $results/6_eco_antennas.rpt]
+puts "ECO antennas: $diodes spare diodes connected, $left violations left"
+if {$left > 0} { error "$left antenna violations are left after $route(antenna_rounds) rounds of spare diodes" }
 
-# Fill and final views
-filler_placement $finish(fill_cells)
+# Spares used, by kind, and cell counts for the run record
 global_connect
-check_placement
-
-# Antenna repair may add cells, so the count is taken again.
-lassign [count_changes $start_cells] added moved
+lassign [hold_cells $start_cells "at the end"] added removed moved resized
 set counts [open $results/6_eco_cells.txt w]
 puts $counts "cells_added $added"
+puts $counts "cells_removed $removed"
 puts $counts "cells_moved $moved"
+puts $counts "cells_resized $resized"
+set used_kinds [dict create]
+foreach entry $used_spares { dict incr used_kinds [lindex $entry 1] }
+dict for {kind count} $pool_start {
+    set taken [expr {[dict exists $used_kinds $kind] ? [dict get $used_kinds $kind] : 0}]
+    puts $counts "spares_used $kind $taken of $count"
+}
+puts $counts "tie_nets_emptied $emptied_ties"
 close $counts
-puts "ECO cells after routing: $added added, $moved moved"
+puts "ECO spares used: $used_kinds; $emptied_ties tie nets left without a load"
 
 save_stage 6_final
 save_def 6_final
@@ -278,7 +439,16 @@ write_verilog $results/6_final.v
 
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_stage 6_final
-report_checks -path_delay max -scenes slow -through [get_pins revb_*/X] -group_path_count 8 -endpoint_path_count 1 \
+# Write-back paths through the used spares: setup at the slow corner, hold at the fast one
+set used_outputs {}
+foreach entry $used_spares {
+    set inst [lindex $entry 0]
+    if {[lindex $entry 1] eq "diode"} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { lappend used_outputs [$inst getName]/[[$iterm getMTerm] getName] }
+    }
+}
+report_checks -path_delay max -scenes slow -through [get_pins $used_outputs] -group_path_count 40 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 > $results/6_eco_paths.rpt
-report_checks -path_delay min -scenes fast -through [get_pins revb_*/X] -group_path_count 8 -endpoint_path_count 1 \
+report_checks -path_delay min -scenes fast -through [get_pins $used_outputs] -group_path_count 40 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 >> $results/6_eco_paths.rpt

@@ -281,9 +281,9 @@ foreach side {west east} {
 # Halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Room for the write-back change
-# The change order adds about 35 cells a lane between the write-back logic and the store's data
-# inputs, so a strip at the middle of each store's pin edge gets a density cap.
+# Room at the store's pins
+# A strip at the middle of each store's pin edge gets a density cap, as general room for the wires and
+# any later cells at the store's data inputs (flow/settings.tcl, write-back room).
 foreach edge $store_edges {
     lassign $edge x0 y x1
     set center [expr {($x0 + $x1) / 2}]

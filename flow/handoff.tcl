@@ -40,22 +40,8 @@ switch $::env(HANDOFF_STEP) {
         set nominal $views/${level}_$corner.nominal.spef
         write_spef $nominal
         set spef $views/${level}_$corner.spef
-        set in [open $nominal]
-        set out [open $spef w]
-        set scaled 0
-        while {[gets $in line] >= 0} {
-            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-                puts $out "*C_UNIT [expr {$value * [dict get $handoff(capacitance) $corner]}] $unit"
-                set scaled 1
-                break
-            }
-            puts $out $line
-        }
-        fcopy $in $out
-        close $in
-        close $out
+        write_scaled_spef $nominal $spef [dict get $handoff(capacitance) $corner]
         file delete $nominal
-        if {!$scaled} { error "$nominal has no capacitance unit" }
         read_spef $spef
 
         # Timing model

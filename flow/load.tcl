@@ -117,6 +117,26 @@ proc report_buses {name} {
     close $report
 }
 
+# write_scaled_spef(nominal, scaled, factor): a copy of the SPEF with every capacitance scaled,
+# through the file's capacitance unit
+proc write_scaled_spef {nominal scaled factor} {
+    set in [open $nominal]
+    set out [open $scaled w]
+    set found 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            puts $out "*C_UNIT [expr {$value * $factor}] $unit"
+            set found 1
+            break
+        }
+        puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    if {!$found} { error "$nominal has no capacitance unit" }
+}
+
 proc save_def {name} {
     global results
     write_def $results/$name.def

@@ -1,4 +1,5 @@
-# Placement: a first global placement for the scan stitch, then timing-driven placement and repair
+# Placement: a first global placement for the scan stitch, then timing-driven placement and, after
+# the spare cells, repair
 
 source [file join [file dirname [info script]] load.tcl]
 
@@ -53,6 +54,12 @@ switch $::env(PLACE_STEP) {
             foreach group [$region getGroups] { odb::dbGroup_destroy $group }
             odb::dbRegion_destroy $region
         }
+        save_stage 3_3_timing
+    }
+    repair {
+        # The spare cells stand fixed and untouched from here on (flow/spares.tcl).
+        load_stage 3_3_spares
+        set block [ord::get_db_block]
 
         # Port buffers
         # Every switching port gets a buffer of its own beside its pin. On the pass-through's inputs,

@@ -70,12 +70,41 @@ set floorplan(bank_channel) 80.0
 set floorplan(label_fanout) 24
 
 # Write-back room
-# The change order adds about 35 cells a lane beside each store's pin edge, so a strip there gets a
-# density cap. The placer leaves the whole strip empty, which the check accepts.
+# A strip in front of each store's pin edge keeps a density cap, as general room for the wires and any
+# later cells at the store's data pins. The placer leaves the whole strip empty, which the check
+# accepts; the check also holds it free of spare cells, whose write-back groups stand at the lane's
+# write-back registers.
 set floorplan(writeback_width) 100.0
 set floorplan(writeback_depth) 20.0
 set floorplan(writeback_density) 50
 set floorplan(writeback_free_area) 1000
+
+# Spare cells
+# Plain gates with every input tied low and no output connected, for a change in metal alone. Each
+# lane's write-back group holds at least twice what the write-back change takes in a lane (32 AND2, a
+# buffer tree of five and up to seven scan-hold delay cells in the trials) and a few of every other
+# kind; a reserve group of one of each kind stands on a square pitch over the rest of the rows.
+# No spare flop: a flop would need a clock branch and a scan place. The derivation of the counts is in
+# the specification's section on spare cells.
+set spares(prefix) spare_
+set spares(tie_cell) sg13g2_tielo
+set spares(tie_pin) L_LO
+set spares(tie_limit) 8
+set spares(kinds) {
+    nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 and2 sg13g2_and2_1 or2 sg13g2_or2_1 inv sg13g2_inv_1
+    mux2 sg13g2_mux2_1 buf sg13g2_buf_2 dly sg13g2_dlygate4sd3_1 diode sg13g2_antennanp
+}
+set spares(writeback_mix) {and2 64 buf 10 dly 16 inv 8 nand2 2 nor2 2 or2 2 mux2 2 diode 8}
+set spares(reserve_mix) {nand2 1 nor2 1 and2 1 or2 1 inv 1 mux2 1 buf 1 dly 1 diode 1}
+set spares(reserve_pitch) 190.0
+# Write-back registers that each lane's group is centred on (the median of their places)
+set spares(writeback_registers) {rounded_i rounded_q wb_active}
+
+# Rev B's change in metal
+# A leg of the wb_active tree longer than this gets spare buffers as repeaters: a size-2 buffer drove
+# 162 fF at 0.52 ns of slew over about 800 um at the slow corner in the first trial, near the 0.6 ns
+# limit.
+set eco(repeater_spacing) 250.0
 
 # Placed utilization
 # Scan flops, the scan_en tree and repair fill the rows well past the starting 60%; the check holds
@@ -139,6 +168,11 @@ set cts(macro_fanout) 4
 # Timing repair
 set repair(setup_margin) 0.05
 set repair(hold_margin) 0.1
+# Setup margin of the repair round on the routed, extracted wires, scaled to sign-off's corners.
+# Sign-off's slack came out under the flow's on the first layouts with spares (+0.264 against +0.362
+# ns at four lanes, +0.401 against +0.502 at two), on paths through size-1 inverters on long wires
+# that placement's repair had left.
+set repair(routed_setup_margin) 0.8
 set repair(slew_margin) 20
 set repair(cap_margin) 20
 
@@ -157,5 +191,6 @@ set finish(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Hand-off views
 # The extraction rules are nominal only, so the slow and fast views take sign-off's largest and
-# smallest capacitance, 12% over and under the nominal.
+# smallest capacitance, 12% over and under the nominal. The repair round on the routed wires times
+# its corners so too.
 set handoff(capacitance) {slow 1.12 typical 1.0 fast 0.88}

@@ -33,7 +33,9 @@ SIGNOFF_TOLERANCE = 0.005
 ROUNDING = 0.0015
 
 # The response buffer leaves the top eight bits of its outputs unused, and their nets have no wire.
-UNUSED_OUTPUT = re.compile(r"u_macro/[AB]_DOUT\[\d+\]$")
+# Outputs that drive no load carry no parasitics: macro read ports left unused, and in rev B the spare
+# tie cells whose inputs the change took.
+UNUSED_OUTPUT = re.compile(r"(u_macro/[AB]_DOUT\[\d+\]|^spare_\w+_tie_\d+/L_LO)$")
 
 NUMBER = r"-?\d+\.\d+"
 ROW = re.compile(rf"^\s*((?:{NUMBER}\s+)*)(\S.*?)\s*$")

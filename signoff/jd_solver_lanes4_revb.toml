@@ -16,11 +16,30 @@ synth = "build/jd_solver_lanes4_revb/synth.v"
 def = "build/jd_solver_lanes4_revb/6_final.def"
 gds = "build/jd_solver_lanes4_revb/6_final.gds"
 
-# Rev B is a script on the base revision's final layout, which freezes macros, pins, grid and clock tree.
+# Rev B is a change in metal alone on the base revision's final layout: the spare cells placed in the
+# base are connected and routed, and macros, pins, grid, clock tree, every cell's place and the base
+# layers (the same cells in the same places, fill too) stay as they were.
 [frozen]
 start = "$base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["TopMetal1", "TopVia1"]
+
+# Rev B's own targets: no cell added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[mode]]
 name = "func"
