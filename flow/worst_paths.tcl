@@ -28,6 +28,22 @@ set sta_gated_clock_checks_enabled 1
 read_spef $spef
 tee -quiet -file $out/annotation.txt {report_parasitic_annotation -report_unannotated}
 
+# Outputs with no load, which carry no parasitics: unused spares and macro read ports, and tie cells
+# whose spares rev B took
+set unloaded [open $out/unloaded.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        set loads 0
+        if {$net ne "NULL"} {
+            set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+        if {$loads == 0} { puts $unloaded "[$inst getName]/[[$iterm getMTerm] getName]" }
+    }
+}
+close $unloaded
+
 # Worst slack of the whole design, which should be sign-off's own
 # Sign-off's worst slack leaves out the output ports, which it judges apart against the mean clock
 # arrival, so the worst path here is the first one that ends on a register or macro pin.
@@ -87,9 +103,15 @@ set sram_reads {^[AB]_DOUT}
 set sram_writes {^[AB]_(ADDR|DIN|WEN|REN|MEN)}
 
 # Rev B's gates, on the iterate and on the mask bit
+# The gates are spare AND2s that keep their names, so they are found by the gated nets they drive.
 if {$revision eq "revb"} {
-    report_both revb_iterate -through [get_pins revb_lane*_gate_*/A]
-    report_both revb_active -through [get_pins revb_lane*_gate_*/B]
+    set gates {}
+    foreach pin [get_pins -of_objects [get_nets revb_lane*_iterate_*] -filter "direction == output"] {
+        lappend gates [regsub {/[^/]+$} [get_full_name $pin] {}]
+    }
+    if {![llength $gates]} { error "no gated iterate net (revb_lane*_iterate_*) has a driver" }
+    report_both revb_iterate -through [get_pins [lmap gate $gates { string cat $gate /A }]]
+    report_both revb_active -through [get_pins [lmap gate $gates { string cat $gate /B }]]
     exit
 }
 
