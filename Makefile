@@ -294,10 +294,10 @@ worst-paths:
 	status=$$?; cat $(WORST_PATHS)/summary.txt; exit $$status
 
 # The summary must reject a copy of the reports with one report missing, one without a path, one cut
-# short, one with a row it cannot read and one whose drivers without parasitics are not all unloaded,
-# each for its own reason.
+# short, one with a row it cannot read, one whose drivers without parasitics are not all unloaded and
+# one whose worst slack is not sign-off's, each for its own reason.
 WORST_PATHS_BAD := build/h_paths/worst_paths_bad
-WORST_PATHS_BAD_ITEMS := missing empty truncated unparsed annotation
+WORST_PATHS_BAD_ITEMS := missing empty truncated unparsed annotation signoff
 worst-paths-bad:
 	@test -f $(WORST_PATHS)/summary.txt || { echo "$(WORST_PATHS) holds no reports; run make worst-paths"; exit 1; }
 	rm -rf $(WORST_PATHS_BAD) && mkdir -p $(WORST_PATHS_BAD)
@@ -307,6 +307,7 @@ worst-paths-bad:
 	head -n 30 $(WORST_PATHS)/shift/slow/scan_shift.hold.rpt > $(WORST_PATHS_BAD)/shift/slow/scan_shift.hold.rpt
 	sed -i '0,/data arrival time/s//data arival time/' $(WORST_PATHS_BAD)/revb/func/slow/revb_iterate.setup.rpt
 	: > $(WORST_PATHS_BAD)/func/typical/unloaded.txt
+	sed -i 's/^worst setup .*/worst setup 9.9999/' $(WORST_PATHS_BAD)/shift/fast/worst.txt
 	@$(PYTHON) flow/worst_paths.py $(WORST_PATHS_BAD) $(WORST_PATHS_ARGS) > $(WORST_PATHS_BAD)/summary.txt; \
 	test $$? -eq 1 || { cat $(WORST_PATHS_BAD)/summary.txt; echo "the broken reports were accepted"; exit 1; }
 	@grep '^FAIL' $(WORST_PATHS_BAD)/summary.txt
