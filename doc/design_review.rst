@@ -13,8 +13,11 @@ recovery of release 1.1 (three-symbol window, single coefficient row), which
 read only the requirements and the changed specification. None of them showed
 a wrong result, so the RTL was not changed for them. R31 to R38 come from a
 review of the four-lane floorplan and bus plan in the same way. None needed a
-change of the RTL or of the layout, only of the text. A fix marked open is not
-yet in the specification.
+change of the RTL or of the layout, only of the text. R39 to R44 come from the
+review of the plan for spare cells and a metal-only rev B (release 2.1), and
+R45 to R57 from two reviewers who then read only the requirements and the
+changed specification (sections Spare cells and Rev B in metal). None needed a
+change of the RTL. A fix marked open is not yet in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -365,3 +368,176 @@ yet in the specification.
      - Rev B at four lanes: 159 cells added, none moved, within the limit of
        300 (release 2.0 sign-off run of commit 7b9c8fd); the floorplan check's
        write-back item.
+   * - R39
+     - A write-back group in the write-back strip lies 90 to 155 um above lane
+       0's write-back registers and up to 400 um along it. With size-1 spares
+       on both legs (register to AND2, AND2 to store, window and queue),
+       about 93 fF a leg adds about 1.0 ns and takes slew near the 0.6 ns
+       limit, against about 0.5 ns of margin at write-back.
+     - serious
+     - Each lane's group is placed after timing-driven placement, centred on
+       the median place of its write-back registers, and a trial of rev B on
+       each new base reads the write-back paths before the base is signed
+       off. The wb_active tree gets spare repeaters on legs over 250 um.
+     - The trial's path report (``6_eco_paths.rpt``) and rev B's sign-off
+       slack and slew at both lane counts (run record *Spare cells and rev B
+       in metal*).
+   * - R40
+     - The ECO's route step repairs antennas by inserting the kit's diode
+       cell, which is a cell added and fails ``base_layers``. New wires of 100
+       to 400 um exceed what a delay cell's input allows on Metal1 to Metal4.
+     - serious
+     - Spare diodes in every group; the router cures antennas with metal
+       bridges alone, a violation left gets the nearest spare diode, and the
+       script stops if any cell is added or a violation is left.
+     - Rev B's frozen figures (0 added) and its antenna checks, sign-off's
+       and the strict deck's.
+   * - R41
+     - One write-back group has about 146 tied inputs. One shared tie net
+       breaks the fanout limit of 8 and is buffered by repair; one tie per
+       input adds up to 5,900 cells and leaves about 292 ties driving
+       loadless nets after rev B.
+     - serious
+     - Tie nets of at most eight inputs inside each group, marked
+       do-not-touch, counted in the spare share. The plan's fix deleted a tie
+       net that the ECO empties and left the tie cell unconnected; sign-off
+       counts such a cell as removed (8 at two lanes in the first trial), so
+       the ECO keeps the emptied net on its tie cell instead, and the worst
+       path script takes a spare tie's output with no load as an unused
+       output.
+     - Sign-off's electrical and structure checks on both revisions, rev B's
+       ``cells_removed`` goal, the worst-path script on rev B, and
+       ``make check-spares-bad`` (a tie net of nine).
+   * - R42
+     - A group at twice rev B's need is about 800 um2 with about 1,060 um2 of
+       ties, leaving 138 um2 of a 2,000 um2 strip against the floorplan
+       check's 1,000 um2 free.
+     - moderate
+     - The groups stand at the registers, outside the strips. The strip stays
+       general room, and the floorplan check's item now also holds it free of
+       spares.
+     - The floorplan check in CI (``writeback_room``).
+   * - R43
+     - The ECO stops when a buffer, delay cell or inverter drives nothing,
+       and every unused spare buffer or delay cell does so by design.
+     - moderate
+     - The rule exempts a cell of the spare prefix while every input is still
+       tied, and holds every other cell.
+     - Rev B's ECO at both lane counts, and ``make idle-cells-bad`` (an idle
+       buffer that is not a spare, and a spare taken and left driving
+       nothing).
+   * - R44
+     - At 1% and a 150 um pitch a reserve group can't hold one of each kind:
+       at four lanes 4.6 mm2 of rows gives 205 groups and 1% of the placed
+       cells less the write-back groups leaves 5.8 cells a group.
+     - minor
+     - Pitch and share derived together: 190 um and 1.3% or more.
+     - ``make check-spares`` (count by kind and region).
+   * - R45
+     - The text said that the AND2 takes the register's former loads and that
+       scan inputs behind a gated hold buffer get a cell of their own. Read so,
+       a hold buffer that feeds only the next scan input goes behind the gate,
+       breaks the chain while ``wb_active`` is 0, and is left driving nothing
+       once its scan input gets a new cell.
+     - serious
+     - The text now says what the ECO does: scan inputs fed from the register
+       directly or through hold buffers that feed only scan inputs stay on
+       the register's output; only a hold buffer that also feeds functional
+       loads goes behind the gate, and its scan inputs get spares of their
+       own.
+     - ``make scan-sim-revb`` (all 16 chains of rev B, a cut chain caught) and
+       the ECO's idle-cell rule at both lane counts.
+   * - R46
+     - A register 300 um from its group would give a size-1 AND2 400 to 700 um
+       of output wire, about 90 fF or more, near the 0.6 ns slew limit, and
+       no spare repeats a gated data net. The wb_active root adds a load to a
+       net that may be at the fanout limit.
+     - serious
+     - No change: the groups stand at the median of the registers, and the
+       trial on each base reads slack and slew through every used spare.
+       Sign-off holds slew, capacitance and fanout on every net of rev B.
+     - Rev B's sign-off electrical check (worst slew of the AND2 outputs
+       0.34 ns in the trials) and the trial's path report.
+   * - R47
+     - At 4.6 mm2 of rows and 190 um the text's estimate gives 127 groups and
+       1.13% of the cells, not 161 groups and 1.3%; the 150 um case leaves
+       5.7 cells a group, not 6 to 7 (5.8 at the layout's 174,600 cells).
+     - moderate
+     - The text gives the grid's counts (187 points, 161 with rows within
+       63 um at four lanes; 126 and 120 at two), why they exceed the area
+       estimate, and 5.8.
+     - The spare stage's report (``3_3_spares.txt``) and ``make
+       check-spares``.
+   * - R48
+     - The idle-cell rule exempted spares by name, so a spare that the ECO
+       took and left driving nothing would pass.
+     - moderate
+     - The rule exempts a spare only while every input is still tied.
+     - ``make idle-cells-bad`` (a taken spare buffer left driving nothing).
+   * - R49
+     - An inverter as a scan-hold cell would invert the chain after that
+       flop and add little hold delay.
+     - moderate
+     - The text says that an inverter is taken only where the original path
+       held an odd number of inverters, so the bit keeps its polarity; hold
+       on those paths is judged at sign-off.
+     - ``make scan-sim-revb`` and rev B's hold at the fast corner.
+   * - R50
+     - Rev B's frozen table keeps only TopMetal1 and TopVia1, so a change to
+       the Metal5 straps or the rails would pass it and the mask check.
+     - moderate
+     - The spare check compares the supply wiring of the two revisions on
+       every layer (``grid``).
+     - ``make check-spares-revb`` and ``make check-spares-bad`` (one supply
+       wire moved).
+   * - R51
+     - A reserve group could land in a write-back strip if the strip's
+       partial blockage counted as free rows.
+     - minor
+     - No change: the spare stage takes every placement blockage, partial
+       ones too, out of the free rows.
+     - The floorplan check's ``writeback_room`` item.
+   * - R52
+     - The spare check was shown to fail on only three of its rules.
+     - minor
+     - Bad cases for an unfixed spare, a connected spare output and a moved
+       supply wire were added. A tie net driving a cell of another group or a
+       cell that is no spare has no bad case yet (open).
+     - ``make check-spares-bad``.
+   * - R53
+     - Keeping base metal fill would short the new wires, and redoing fill
+       could change the Activ and GatPoly fill.
+     - moderate
+     - No change: the block has no metal fill (fill is the chip's), and the
+       fill cells are base-layer cells that rev B keeps. The text says so.
+     - ``make mask-xor`` (no layer below Metal1 differs).
+   * - R54
+     - A group of 138 cells fills its box, so repair and the tree can't put
+       a cell there, and its pins crowd the rows where rev B routes.
+     - moderate
+     - No change: the placer legalizes around the fixed groups, and rev B
+       routes with no violation in the trials. Density around the groups is
+       not measured (open).
+     - Sign-off's placement and routing checks on both revisions.
+   * - R55
+     - Antenna violations arise at the far gates by the store, 100 to 400 um
+       from the group's diodes, and the text gave no exit after three rounds.
+     - moderate
+     - The nearest spare diode to the failing gate is taken, from the reserve
+       too, and a violation left after three rounds stops the script.
+     - Rev B's antenna checks (no violation in the trials, no diode needed).
+   * - R56
+     - A later fix of a 32-bit MUX2 a lane finds about 7 MUX2 within 250 um,
+       and a fix that needs state finds no flop.
+     - moderate
+     - Open: the mix serves small fixes; a wide or stateful fix takes a base
+       respin. The text says so for flops.
+     - None yet.
+   * - R57
+     - Only tie-low cells, and no rule for a spare used with fewer inputs than
+       it has (a NAND2 as an inverter).
+     - minor
+     - Open: rev B uses every input of each spare it takes. A gate used as a
+       smaller function can join its free input to the used one (NAND2 with
+       both inputs on one signal) in metal.
+     - None yet.

@@ -29,6 +29,14 @@ its own set of views, named after the revision, but the cell inside every view
 is ``jd_solver`` in both. A chip therefore takes one revision or the other, and
 cannot load both sets of views into one library without renaming one.
 
+Since release 2.1 the base revision carries spare cells, and rev B differs
+from it only in metal (section Rev B). The spares add 1,596 cells (14,747 um2)
+at two lanes and 2,323 (21,468 um2) at four, inside the same outline. In the
+sign-off run of commit 01c3e55 the two-lane block met setup by 0.602 ns and
+hold by 0.075 ns, drew 81.3 mW on the workload and dropped 4.77 mV (0.40%);
+the four-lane figures are in section Four-lane block. Other layout figures in
+this document are those of the releases they name.
+
 The figures below that the layout decides come from the release 1.1 sign-off
 of commit cef4823: one ``make signoff`` from an empty build folder, followed by
 ``make release`` on the same commit (run record "Release 1.1 sign-off"). Release
@@ -57,6 +65,12 @@ release`` on the same commit passed the release bars at all four levels with
 the same figures. ``make handoff LEVEL=jd_solver_lanes4``
 and ``make handoff-revb LEVEL=jd_solver_lanes4`` build its views, named after
 the level.
+
+In the sign-off run of commit 01c3e55 (release 2.1, with spare cells) the
+four-lane block met setup by 0.673 ns and hold by 0.081 ns, drew 141.7 mW on
+the workload and dropped 7.08 mV (0.59%), with a clock insertion of 2.221 ns
+(mean, slow corner) and 0.346 ns of skew. The tables of this section are
+release 2.0's.
 
 The pins, from the hand-off LEF (``make pin-table LEVEL=jd_solver_lanes4``):
 
@@ -480,46 +494,77 @@ Rev B
 Rev B is a change order applied as an ECO on the base revision's routed
 database. In every sweep the write-back forces the iterate of a code whose mask
 copy bit is 0 to zero before it reaches the store and the window. The output
-flag is unchanged (see the specification, section Sweeps). The ECO adds one
-AND gate per iterate bit (32 a lane) and a buffer tree for each lane's enable
-beside the write-back registers, moves no cell and keeps ports, pins, grid,
-placement and clock tree. Where hold repair had put buffers, delay cells or an
-inverter pair between an iterate register and the scan input of the next flop
-in its chain, cells that feed only scan inputs stay on the register's output;
-where such cells also feed functional loads, they go behind the gate and each
-scan input or scan-only cell behind them gets a delay cell or an inverter of
-its own on the register's output. Every chain stays whole and ungated in shift
-mode, and no cell is left driving nothing. The ECO adds 76 cells at two lanes
-and 159 at four on the layouts of release 2.0 (78 and 164 on those of commit
-433e5ae). Its version before commit bec4736 (80 and 176 cells) also
-moved scan-only buffers behind the gate and left them driving nothing, two at
-two lanes and thirteen at four (run record *Release 2.0 sign-off*). The earlier ECO of
-releases 1.0 and 1.1 (74 cells) gated those buffers too, which cut rev B's
-chains in shift mode while ``wb_active`` was 0 (run record *Four-lane
-sign-off*); the views of those releases carry that fault.
+flag is unchanged (see the specification, section Sweeps).
 
-The views of the two revisions of release 1.1, built from the layouts of its
-sign-off run, compare as follows.
+Since release 2.1 the change is made in metal alone. The base revision carries
+spare cells (specification, section Spare cells): a write-back group at each
+lane's write-back registers and a reserve of one gate of each kind every
+190 um. Rev B connects spares and routes them on Metal1 to Metal5, and adds,
+removes, moves and resizes no cell, fill included. Each iterate bit takes a
+spare AND2, each lane's enable a tree of spare buffers with spare repeaters
+on its long legs, and a scan input behind a hold buffer that also feeds
+functional loads takes a spare delay cell or inverter of its own, so the
+chains stay the base revision's. A tie net whose spares were all taken stays
+on its tie cell with no load.
+
+A chip whose base masks are cut with the base revision makes rev B with new
+masks for these layers only:
+
+==========  ================================  =================
+lane count  masks that differ                 masks that stay
+==========  ================================  =================
+two         Metal2 to Metal5, Via1 to Via4    every other layer
+four        Metal2 to Metal5, Via1 to Via4    every other layer
+==========  ================================  =================
+
+``make mask-xor`` gives the list from the two revisions' GDS, and fails when
+a layer below Metal1 differs. The spares that rev B uses and leaves, from
+``make check-spares-revb`` on the layouts of commit 01c3e55:
+
+=============  =============  =============  =============  =============
+region         AND2           buffer         delay cell     inverter
+=============  =============  =============  =============  =============
+two lanes
+lane 0         31 of 64       4 of 10        0 of 16        0 of 8
+lane 1         32 of 64       4 of 10        1 of 16        0 of 8
+reserve        1 of 120       8 of 120       0 of 120       0 of 120
+four lanes
+lane 0         32 of 64       4 of 10        2 of 16        0 of 8
+lane 1         32 of 64       4 of 10        6 of 16        0 of 8
+lane 2         32 of 64       4 of 10        1 of 16        0 of 8
+lane 3         28 of 64       3 of 10        0 of 16        0 of 8
+reserve        4 of 161       15 of 161      2 of 161       2 of 161
+=============  =============  =============  =============  =============
+
+No NAND2, NOR2, OR2, MUX2 or diode was used, and every group keeps all of
+those (2 each and 8 diodes in a write-back group, one each in a reserve
+group). A lane's leftover AND2 come from the reserve where an iterate register
+stands nearer a reserve group than its own group.
+
+The two-lane views of the two revisions, as ``make signoff`` built them from
+commit 01c3e55, compare as follows.
 
 =======  ======================================================================
 view     rev B against the base revision
 =======  ======================================================================
 LEF      identical, byte for byte
-Liberty  The same 1,214 arcs on the same pins. The values differ by at most
-         2.6 ps at slow, 2.3 ps at typical and 2.0 ps at fast, ``scan_en``
-         has 0.004 to 0.005 pF more, and the library name differs.
-netlist  74 more cells (64 ``sg13g2_and2_1``, 10 ``sg13g2_buf_2``), with fill
-         cells rearranged around them (227,008 against 226,988 standard-cell
-         instances). The scan chains are identical.
-SPEF     74 more nets (98,606 against 98,532), and new values on the rerouted
-         nets
-GDS      different where the ECO placed cells and rerouted nets
-SDC      the same constraints, with another reference pin for the port budgets
+Liberty  the same 1,214 arcs on the same 608 pins at each corner, with values
+         of their own
+netlist  the same 232,781 instances with the same cells (fill included); the
+         used spares' pins on the change's nets
+SPEF     71 more nets (104,768 against 104,697), and new values on the
+         rerouted nets
+GDS      the masks in the table above
+SDC      the same constraints, with another reference pin for the port
+         budgets
 =======  ======================================================================
 
 A chip that moves from the base revision to rev B therefore keeps its
-floorplan, routing and supply connections and replaces the GDS, netlist, SPEF,
-Liberty and SDC views.
+floorplan, base masks and supply connections and replaces the GDS, netlist,
+SPEF, Liberty and SDC views. Rev B of releases 1.0 to 2.0 added cells (74 to
+159) and needed a full mask set; rev B of releases 1.0 and 1.1 also cut its
+scan chains in shift mode while ``wb_active`` was 0, a fault that the views of
+those releases carry.
 
 What was not checked
 --------------------

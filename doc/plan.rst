@@ -820,10 +820,10 @@ register reached through nets of at most 24 pins. The regions are removed
 before repair adds buffers, which belong to no lane.
 
 A strip of 100 x 20 um at the middle of each store's pin edge, just outside the
-halo, is capped at 50% density, and the placer leaves it empty. It is room for
-the change order's gates (about 35 a lane). The change itself places its gates
-beside the write-back registers, wherever the placer has put them (run record
-*Rev B on the routed layout*).
+halo, is capped at 50% density, and the placer leaves it empty. It was first
+meant for the change order's gates; since release 2.1 those gates are spare
+cells of a write-back group at each lane's write-back registers (section Spare
+cells), and the strip is general room for the wires at the store's data pins.
 
 The spine carries the coefficient write bus and the matched-filter bus from
 the north band to both lanes, the output queues south to the output unit, the
@@ -975,10 +975,9 @@ bands would need height that the derivation does not have, and at the
 block's edges the stores of lanes 0 and 1 meet the banks of lanes 2 and 3, so
 it would be closed there. The output queues of the upper lanes reach the output
 unit down the spine. A write-back strip is kept at each of the four stores as
-at two lanes. Rev B does not use the strips, since its change keeps every
-placed cell where it is and puts its gates on free sites beside each lane's
-write-back registers. The strips stay as spare room for a later change near a
-store.
+at two lanes. Rev B does not use the strips: its gates are spare cells of each
+lane's write-back group (section Spare cells). The strips stay general room
+near the stores.
 
 =================================  ================================
 figure                             stacked banks, routed
@@ -1035,3 +1034,163 @@ Dynamic drop is not analysed, and the current density of signal wires is not
 checked, since the LEF gives no AC limits. The static figures assume that the
 chip's grid holds the TopMetal1 pins at the nominal supply. Decoupling comes only from the cells and the
 macros, since the fill cells carry no decap.
+
+Spare cells
+-----------
+
+From release 2.1 the base revision carries spare cells, so that rev B, or a
+later fix, is made in the metal layers alone and the chip's base masks can be
+cut before the change is approved. A spare is an ordinary library gate whose
+output is connected to nothing and whose every input is tied low.
+
+Kinds. NAND2, NOR2, AND2 and OR2 (``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_and2_1``, ``sg13g2_or2_1``), an inverter (``sg13g2_inv_1``), MUX2
+(``sg13g2_mux2_1``), a buffer (``sg13g2_buf_2``), a delay cell
+(``sg13g2_dlygate4sd3_1``) and an antenna diode (``sg13g2_antennanp``). Together
+they make any small function, a repeater, a hold fix and an antenna fix. There
+is no spare flop. Rev B needs none, and a spare flop would have to be clocked
+and stitched into a scan chain in the base revision, which costs clock power,
+a tree branch and a scan position for a flop that may never be used. A later
+fix that needs state takes a base respin.
+
+Groups. Each lane has a write-back group, and a reserve covers the rest of the
+rows.
+
+* A lane's write-back group is centred on the median place of that lane's
+  write-back registers (``rounded_i``, ``rounded_q``, ``wb_active``) as
+  timing-driven placement left them, not in the write-back strip, which lies
+  100 to 400 um from them. It holds at least twice what rev B takes from it in
+  a lane: rev B gates 32 iterate bits and builds a tree of five buffers for
+  the enable, and where a hold buffer between an iterate register and the next
+  scan input also feeds functional loads, that scan input gets a cell of its
+  own (section Rev B in metal). The trials took up to seven such cells in one
+  lane (run record *Spare cells and rev B in metal*). The group holds 64 AND2,
+  10 buffers, 16 delay cells, 8 inverters, 2 each of NAND2, NOR2, OR2 and
+  MUX2, and 8 diodes: 114 spares with 188 tied inputs and 24 tie cells.
+* The reserve is a grid of small groups at a pitch of 190 um over the core.
+  At each grid point whose rows have room within a third of the pitch (63 um),
+  a group of one spare of each kind is placed (nine spares, 15 tied inputs, two
+  tie cells). Points deep inside a macro and its halo get none, and points near
+  a macro's edge take the nearest free rows.
+
+Counts and share. The pitch and the share are set together, so that every
+reserve group holds each kind once. A reserve group is 11 cells with its ties.
+At four lanes the core (3,240 x 2,026 um) less the macros and halos leaves
+about 4.6 mm2 of rows, which at a pitch of 150 um is about 205 groups. A share
+of 1% of the 174,600 placed cells, less the four write-back groups (552
+cells), leaves 5.8 cells a group, fewer than the nine kinds. At 190 um the
+grid over the core has 187 points at four lanes, of which 161 find rows within
+63 um (126 and 120 at two lanes). Points near macro edges find room, so the
+groups come to more than the 127 that 4.6 mm2 / (190 um)^2 gives, and the
+spares are 1.3% of the placed cells at four lanes and 1.5% at two (table
+below).
+
+Ties. A group's tied inputs share tie cells (``sg13g2_tielo``) placed inside
+the group, in nets of at most eight inputs, which is sign-off's fanout limit.
+Every input of a cell is on one tie net, and each tie cell stands beside the
+inputs it drives. The tie cells count in the spare share.
+
+Fixed. The spare stage (``flow/spares.tcl``) runs after timing-driven
+placement and before the port buffers, repair and the clock tree. It finds
+the rows' free stretches (rows as cut around the macros, less placement
+blockages and fixed cells) and places each group in the nearest box of rows
+that holds it. Spares and tie cells are placed fixed, and the cells and their
+tie nets are marked do-not-touch after they are connected, so that no later
+repair, resizing, buffering, legalization, clock tree or fill touches them.
+The repair round on the routed wires also leaves them alone, since it only
+places cells that it added or resized.
+
+The write-back strip stays general room in front of each store's pin edge, as
+before, with its density cap; the floorplan check now also holds it free of
+spares.
+
+Cost. The figures below are from the spare stage and ``make check-spares`` on
+the layouts of commit 01c3e55. Utilization is taken over the rows outside the
+macros and their halos (3.21 mm2 at two lanes, 4.62 mm2 at four), and leakage
+from the typical library.
+
+================================  ================  ================
+figure                            two lanes         four lanes
+================================  ================  ================
+spare and tie cells               1,596             2,323
+write-back groups, cells each     2, 138            4, 138
+reserve groups, cells each        120, 11           161, 11
+share of the placed cells         1.5% of 105,281   1.3% of 174,587
+area                              14,747 um2        21,468 um2
+utilization of the rows           +0.46 points      +0.47 points
+leakage, typical corner           0.21 uW           0.31 uW
+================================  ================  ================
+
+The own check ``make check-spares`` holds the base layout to this: the kinds
+and counts of each group, every input on a tie net of its own group, no output
+connected, tie nets of at most eight inputs and only spare loads, and every
+spare and tie cell fixed. It fails on a tie net of nine, on a reserve group
+without its MUX2 and on a missing DEF (``make check-spares-bad``).
+
+Rev B in metal
+--------------
+
+Rev B is a script (``flow/eco_revb.tcl``) on the base revision's final
+database that connects spares and routes them. No cell is added, removed,
+moved or resized, fill and diodes included.
+
+Choosing a spare. Each new gate takes the nearest unused spare of the
+function it needs, nearest to the place that the gate serves: the iterate
+register for its AND2, the scan input's cell for a scan-hold delay cell or
+inverter, the centre of its sinks for a buffer of the enable tree, an even
+step along the leg for a repeater, and the gate that breaks an antenna rule
+for a diode. A spare is unused while its every input is on a spare tie net
+and its output is free.
+
+Connecting. The spare's inputs come off their tie nets and join the signals
+of the change: each iterate register drives its AND2, whose output takes the
+register's former loads, and ``wb_active`` drives the AND2s through a tree of
+spare buffers within the fanout limit of eight, hung from the spare buffer
+nearest the register. A leg of that tree longer than 250 um gets spare
+buffers at even steps as repeaters, since a size-2 buffer drove 162 fF over
+about 800 um at 0.52 ns of slew in the first trial, near the 0.6 ns limit.
+Scan inputs keep their path from the register: a scan input fed straight
+from the register, or through hold buffers that feed only scan inputs, stays
+on the register's output as it is. Where a hold buffer also feeds functional
+loads, it goes behind the gate with them, and each scan input behind it gets
+a spare of its own on the register's output: a delay cell, or an inverter
+where the original path held an odd number of inverters, so that the bit
+keeps its polarity. The chains therefore hold the base revision's bits in the
+base revision's order, and hold on those paths is checked at sign-off. A tie net that
+loses its last input stays on its tie cell with no load: sign-off counts a
+cell left with no connection as a removed cell, and rev B removes none.
+
+Routing. The touched nets lose their wires and are routed again by
+incremental global and detailed routing on Metal1 to Metal5. The supply
+wiring (Metal1 rails, Metal5 and TopMetal1 straps and their vias) is not
+touched: sign-off freezes TopMetal1 and TopVia1, and the spare check compares
+the two revisions' supply wiring on every layer. The block has no metal fill,
+so none has to be redone; the fill cells are base-layer cells and stay.
+
+Antennas and hold, with no cell added. The router cures antenna violations
+with metal bridges (layer hops) alone. A violation left after that gets the
+nearest unused spare diode, connected to the net at the gate that breaks the
+rule, and the net is routed again, for up to three rounds; a violation left
+after that stops the script. Hold is met from
+the spares alone: the AND2 adds delay on each gated path, and scan inputs keep
+a delay cell. The script counts the cells, with their masters, places and
+orientations, after the edits, after routing, after each antenna round and at
+the end, and stops if any cell was added, removed, moved or resized. Its rule
+that no buffer, delay cell or inverter drives nothing exempts a spare, known by
+its name prefix, only while every input is still tied, and holds every other
+cell, used spares included (``make idle-cells-bad``).
+
+What rev B keeps. Sign-off's ``[frozen]`` table for rev B keeps ports, pins,
+pin order, outline, clock tree, placement and ``base_layers`` (the same cells
+in the same places, fill too), and the wiring of TopMetal1 and TopVia1. Rev
+B's own targets in its configuration are 0 cells added, removed, moved and
+resized.
+
+Masks. ``make mask-xor`` compares the two revisions' GDS layer by layer and
+fails when a layer below the first metal differs. In this kit those are the
+wells (NWell, PWell, nBuLay), Activ, ThickGateOx, GatPoly, the implants (nSD,
+pSD), SalBlock and Cont, with the marker and boundary layers; the
+interconnect is Metal1 to Metal5, TopMetal1 and TopMetal2 and the vias
+between them. On the layouts of commit 01c3e55 rev B changes eight masks at
+both lane counts: Metal2 to Metal5 and Via1 to Via4. Metal1 is unchanged,
+since the new wires reach the spares' Metal1 pins through Via1.

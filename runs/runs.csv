@@ -63,3 +63,13 @@ release 2.0 7b9c8fd four lanes rev B release bars,Release 2.0 sign-off,4,release
 release 2.0 7b9c8fd two lanes extra DRC,Release 2.0 sign-off,2,extra DRC rules (out of memory),,,,,,4558869
 release 2.0 7b9c8fd four lanes extra DRC,Release 2.0 sign-off,4,extra DRC rules,,,,,0,6794986
 release 2.0 7b9c8fd two lanes extra DRC again,Release 2.0 sign-off,2,extra DRC rules,,,,,0,4558869
+spares trial repair round slew only,Spare cells and rev B in metal,2,rev B sign-off timing,0.401,0.000,0.076,,,4558869
+spares trial repair round slew only,Spare cells and rev B in metal,4,rev B sign-off timing,0.264,0.000,0.081,,,6794986
+spares trial setup margin 0.8 nominal,Spare cells and rev B in metal,2,rev B sign-off timing,0.678,0.000,0.077,,,4558869
+spares trial setup margin 0.8 nominal,Spare cells and rev B in metal,4,rev B sign-off timing,0.475,0.000,0.081,,,6794986
+spares trial setup margin 0.8 scaled,Spare cells and rev B in metal,2,rev B sign-off timing,0.602,0.000,0.075,,,4558869
+spares trial setup margin 0.8 scaled,Spare cells and rev B in metal,4,rev B sign-off timing,0.673,0.000,0.081,,,6794986
+release 2.1 01c3e55 two lanes,Release 2.1 sign-off,2,sign-off,0.602,0.000,0.075,,0,4558869
+release 2.1 01c3e55 two lanes rev B,Release 2.1 sign-off,2,sign-off,0.602,0.000,0.075,,0,4558869
+release 2.1 01c3e55 four lanes,Release 2.1 sign-off,4,sign-off,0.673,0.000,0.081,,0,6794986
+release 2.1 01c3e55 four lanes rev B,Release 2.1 sign-off,4,sign-off,0.673,0.000,0.081,,0,6794986
