@@ -1,19 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells of a final layout, from its DEF.
-
-On the base revision: each lane's write-back group and every reserve group hold the kinds and counts
-that flow/settings.tcl gives, every input of a spare is on a tie net of its own group, no spare output
-is connected, no tie net has more inputs than the limit or a load that is not a spare, and every spare
-and tie cell is fixed.
-
-With --used (rev B): spares may be connected. Each one still tied is unused, and those left must keep
-the rules above. A tie net whose inputs the change took stays on its tie cell without a load, and is
-counted. The spares used and left are listed by region and kind. With --base-def, the supply wiring
-must equal the base revision's.
-
-Each item prints PASS or FAIL with its reason; the exit status is 1 when any item fails or the input
-can't be read in full.
-"""
+"""Spare cells of a final layout, from its DEF: counts, ties, outputs, fixed status and cost."""
 
 import argparse
 import re

@@ -1,7 +1,4 @@
-# Rev B on the base revision's final database, in metal alone: each lane's iterate is gated with
-# wb_active by spare cells of the base revision, which are connected and routed on Metal1 to Metal5.
-# No cell is added, removed, moved or resized, fill and diodes included; the script stops if one
-# would be.
+# Rev B in metal on the base revision's final database: each lane's iterate gated with wb_active
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] idle_cells.tcl]

@@ -1,19 +1,10 @@
 #!/usr/bin/env python3
 """Masks that rev B changes: a layer-by-layer XOR of two revisions' final GDS.
 
-Every layer and datatype in either file is compared, shapes by a geometric XOR over the flattened
-top cell (in tiles, on several threads) and labels as sets of text and place. Each layer prints
-'same' or 'DIFFERS'. The layer names come from the kit's layer properties.
-
-In SG13G2 the interconnect is Metal1 to Metal5 and TopMetal1 and TopMetal2 with the vias between them
-(Via1 to Via4, TopVia1, TopVia2). Every other layer lies below the first metal or on no mask of the
-interconnect: the wells (NWell, PWell, nBuLay), Activ, ThickGateOx, GatPoly, the implants (nSD, pSD),
-SalBlock, Cont (the contact from Metal1 down to Activ and GatPoly), and the marker and boundary
-layers. A metal-only change leaves all of these alone, so the check fails when any of them differs,
-and lists the metal and via layers that differ as the masks of the respin.
-
-The exit status is 0 when only interconnect layers differ, 1 when another layer differs, and 2 when a
-file can't be read or holds no top cell of the given name.
+In SG13G2 the interconnect is Metal1 to Metal5, TopMetal1 and TopMetal2 and the vias between them.
+Every other layer (wells, Activ, ThickGateOx, GatPoly, the implants, SalBlock, Cont, markers) lies
+below the first metal or on no interconnect mask, and a difference there fails the check. Exit 1
+then, 2 when a file can't be read.
 """
 
 import argparse

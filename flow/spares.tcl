@@ -1,5 +1,4 @@
-# Spare cells: each lane's write-back group and the reserve, placed by query after timing-driven
-# placement and before repair and the clock tree, then fixed and kept from every later change
+# Spare cells, placed after timing-driven placement and fixed
 
 source [file join [file dirname [info script]] load.tcl]
 
