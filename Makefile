@@ -661,7 +661,7 @@ KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 MASK_XOR = $(PYTHON) flow/mask_xor.py --top $(DESIGN) --layers $(KIT_LAYERS) --threads $(MASK_XOR_THREADS)
 MASK_XOR_THREADS := 4
 MASKS_BAD := build/masks_bad$(TAG)
-mask-xor:
+mask-xor: $(RESULTS)/6_final.gds
 	@test -f $(REVB_RESULTS)/6_final.gds || { echo "$(REVB_RESULTS)/6_final.gds is missing; make revb builds it"; exit 1; }
 	@$(MASK_XOR) $(FINAL).gds $(REVB_RESULTS)/6_final.gds > $(REVB_RESULTS)/masks.txt; status=$$?; \
 	grep -v ' same$$' $(REVB_RESULTS)/masks.txt; exit $$status

@@ -164,9 +164,11 @@ it they build the two-lane block. Rev B's targets follow the level.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: at two lanes the lint, model checks, sign-off's RTL, bench, coverage and mutant checks, the LANES = 3 and 4 test, the full flow through detailed routing with its checks, equivalence of the routed netlist, early sign-off, floorplan, scan and reset checks, the current-density check on bad inputs, the lane area and outline scripts on bad netlists, rev B's ECO, equivalence and scan shift; beside them at four lanes sign-off's bench, the flow through detailed routing with its checks, equivalence, early sign-off, the floorplan check, scan shift on both revisions, the strict antenna check on a drawn gate with and without a diode, and rev B's ECO |
+| `make ci` | the test command: at two lanes the lint, model checks, sign-off's RTL, bench, coverage and mutant checks, the LANES = 3 and 4 test, the full flow through detailed routing with its checks, equivalence of the routed netlist, early sign-off, floorplan, scan and reset checks, the spare check and its bad cases, the ECO's idle-cell rule on bad cases, the current-density check on bad inputs, the lane area and outline scripts on bad netlists, rev B's ECO, equivalence, scan shift, spare check and mask XOR, and the mask XOR on drawn bad cases; beside them at four lanes sign-off's bench, the flow through detailed routing with its checks, equivalence, early sign-off, the floorplan and spare checks, scan shift on both revisions, the strict antenna check on a drawn gate with and without a diode, and rev B's ECO with its spare check and mask XOR |
 | `make flow finish gds` | the base revision from RTL to GDS under `build/LEVEL/` |
-| `make revb` | rev B: patched RTL, synthesis, ECO on the routed database, GDS |
+| `make revb` | rev B: patched RTL, synthesis, the metal-only ECO on the routed database, GDS |
+| `make check-spares`, `make check-spares-revb` | the spare cells of the base revision (kinds, counts, ties, outputs, fixed status, area, leakage), and on rev B the spares used and left and the supply wiring against the base |
+| `make mask-xor` | the two revisions' GDS compared layer by layer: the masks that rev B changes, failing if a layer below Metal1 differs |
 | `make handoff`, `make handoff-revb` | hand-off views of the base revision and of rev B, each in its level's `handoff/` folder: GDS, LEF, Liberty per corner, SPEF, SDC and netlist |
 | `make pin-table` | the pin and supply tables of the integration notes, from the hand-off LEF |
 | `make signoff` | for both lane counts in turn: rebuilds the level and its rev B with their hand-off views, runs sign-off on both revisions, the strict antenna check and the project's own checks, and puts each revision's sign-off report beside its views |
