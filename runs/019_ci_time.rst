@@ -260,3 +260,21 @@ and with nothing else running, passed both lane counts in 621 s (two lanes
 ``signoff-ci`` (290 s), the four-lane ``ci-flow`` (222 s) and ``ci-early``
 (107 s), and the two-lane ``ci-flow`` (87 s). That is inside the aim of 30
 minutes on an idle machine.
+
+Release 2.1, commits c146dd3 and f10b473
+----------------------------------------
+
+CI now also runs the spare check and its bad cases, the ECO's idle-cell rule
+on its bad cases, the spare check on rev B, and the mask XOR on both
+revisions' GDS and on drawn cases. ``.ci/run`` in a fresh clone of commit
+c146dd3, with an empty HOME and nothing else running but the two-lane
+worst-path summary, failed one step at each lane count after 617 s: the mask
+XOR found no base GDS, which CI had not built (``FAIL input: Unable to open
+file ... build/jd_solver//6_final.gds``). Every other step passed. The target
+now builds the base GDS first (commit f10b473), and ``.ci/run`` in a fresh
+clone of that commit, alone, passed both lane counts in 791 s (two lanes
+791 s, four lanes 782 s, side by side). The mask XOR is now the longest step
+after the two-lane ``signoff-ci`` (248 s): 187 s at two lanes and 308 s at
+four, on four threads each. The other long steps were the four-lane
+``ci-flow`` (212 s) and ``ci-early`` (102 s). That is inside the aim of 30
+minutes.

@@ -67,7 +67,9 @@ deck on the GDS of all four levels (run record "Release 2.1 sign-off").
 Still to run for the release: `make signoff` and `make release` on one commit
 that holds the mended script, then `make drc-extra` and the strict antenna
 deck alone on the GDS of all four levels. Until then release 2.0 (commit
-7b9c8fd) is the released block.
+7b9c8fd) is the released block. CI (`.ci/run`, fresh clone of commit f10b473,
+empty HOME, alone on the machine) passed both lane counts in 791 s, the spare
+checks and the mask XOR included (run record "CI run time").
 
 Rev B is now a change in metal: at both lane counts it adds, removes, moves
 and resizes no cell (sign-off's frozen figures and goals), keeps
