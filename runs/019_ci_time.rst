@@ -267,8 +267,8 @@ Release 2.1, commits c146dd3 and f10b473
 CI now also runs the spare check and its bad cases, the ECO's idle-cell rule
 on its bad cases, the spare check on rev B, and the mask XOR on both
 revisions' GDS and on drawn cases. ``.ci/run`` in a fresh clone of commit
-c146dd3, with an empty HOME and nothing else running but the two-lane
-worst-path summary, failed one step at each lane count after 617 s: the mask
+c146dd3, with an empty HOME and alone on the machine, failed one step at
+each lane count after 617 s: the mask
 XOR found no base GDS, which CI had not built (``FAIL input: Unable to open
 file ... build/jd_solver//6_final.gds``). Every other step passed. The target
 now builds the base GDS first (commit f10b473), and ``.ci/run`` in a fresh

@@ -97,6 +97,24 @@ diode       136          193
 tie cells   288          418
 ==========  ===========  ===========
 
+Spares that rev B used, of those in each region (``make check-spares-revb``
+in this run; no NAND2, NOR2, OR2, MUX2 or diode was used):
+
+=============  ===========  ===========  ===========  ===========
+region         AND2         buffer       delay cell   inverter
+=============  ===========  ===========  ===========  ===========
+two lanes
+lane 0         31 of 64     4 of 10      0 of 16      0 of 8
+lane 1         32 of 64     4 of 10      1 of 16      0 of 8
+reserve        1 of 120     8 of 120     0 of 120     0 of 120
+four lanes
+lane 0         32 of 64     4 of 10      2 of 16      0 of 8
+lane 1         32 of 64     4 of 10      6 of 16      0 of 8
+lane 2         32 of 64     4 of 10      1 of 16      0 of 8
+lane 3         28 of 64     3 of 10      0 of 16      0 of 8
+reserve        4 of 161     15 of 161    2 of 161     2 of 161
+=============  ===========  ===========  ===========  ===========
+
 Rev B at both lane counts: 0 cells added, removed, moved or resized; 185 and
 397 nets rerouted; 81 and 171 spares used; masks Metal2 to Metal5 and Via1 to
 Via4. The two-lane views of the two revisions were compared in the clone: the
