@@ -122,9 +122,22 @@ LEF is identical byte for byte (also at four lanes), the Liberty has the same
 1,214 arcs on the same 608 pins at every corner, and the netlists have the
 same 232,781 instances.
 
+Extra DRC rules at two lanes
+----------------------------
+
+``make drc-extra LEVEL=jd_solver`` then ran alone in the same clone, on the
+GDS of both two-lane revisions of this run: 862 rules, no marker on either
+(3,399 s, both side by side).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3395 s
+   PASS  drc          3 of 3 items passed, 3386 s
+
 Not run on this commit
 ----------------------
 
-``make release``, ``make drc-extra`` and the strict antenna deck alone. The
-release needs ``make signoff`` and ``make release`` on one commit that holds
-the worst-path changes.
+``make release``, ``make drc-extra`` at four lanes (about 100 minutes and
+43 GB alone) and the strict antenna deck alone; the deck passed inside
+``make signoff`` at all four levels. The release needs ``make signoff`` and
+``make release`` on one commit that holds the worst-path changes.

@@ -73,3 +73,4 @@ release 2.1 01c3e55 two lanes,Release 2.1 sign-off,2,sign-off,0.602,0.000,0.075,
 release 2.1 01c3e55 two lanes rev B,Release 2.1 sign-off,2,sign-off,0.602,0.000,0.075,,0,4558869
 release 2.1 01c3e55 four lanes,Release 2.1 sign-off,4,sign-off,0.673,0.000,0.081,,0,6794986
 release 2.1 01c3e55 four lanes rev B,Release 2.1 sign-off,4,sign-off,0.673,0.000,0.081,,0,6794986
+release 2.1 01c3e55 two lanes extra DRC,Release 2.1 sign-off,2,extra DRC rules,,,,,0,4558869

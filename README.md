@@ -64,9 +64,11 @@ eqcheck of the routed netlists and of rev B against its patched RTL, the
 floorplan and utilization, clock skew, current density, and the strict antenna
 deck on the GDS of all four levels (run record "Release 2.1 sign-off").
 
+The kit's extra DRC rules then ran alone on the GDS of both two-lane
+revisions of that run (`make drc-extra`): 862 rules, no marker (3,399 s).
 Still to run for the release: `make signoff` and `make release` on one commit
-that holds the mended script, then `make drc-extra` and the strict antenna
-deck alone on the GDS of all four levels. Until then release 2.0 (commit
+that holds the mended script, then `make drc-extra` at four lanes and the
+strict antenna deck alone. Until then release 2.0 (commit
 7b9c8fd) is the released block. CI (`.ci/run`, fresh clone of commit f10b473,
 empty HOME, alone on the machine) passed both lane counts in 791 s, the spare
 checks and the mask XOR included (run record "CI run time").
@@ -96,7 +98,7 @@ check-spares` in it.
 | static IR drop | 3% per rail | 0.59% (7.08 mV) | 0.40% (4.77 mV) |
 | power on the workload (typical) | for the chip | 141.7 mW | 81.3 mW |
 | full scan and clock gating | required | 27,212 scan flops in 16 chains | 16,861 in 16 chains |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation, strict deck clean | 0 markers, LVS clean, no antenna violation, strict deck clean |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation, strict deck clean; extra rules not yet run | 0 markers (the kit's extra rules too), LVS clean, no antenna violation, strict deck clean |
 | clock insertion and skew (slow) | for the chip | mean 2.221 ns, skew 0.346 ns | mean 1.851 ns, skew 0.206 ns |
 | bench | coverage and mutant bars | 98.9% lines, 97.6% branches; mutants 93% all, 95% control | 98.9%, 97.6%; 93%, 85% |
 | rev B | in metal, proved | 0 cells added, removed, moved or resized; 171 spares used, 397 nets rerouted; masks Metal2 to Metal5, Via1 to Via4; proved by sign-off and by eqcheck against the RTL | 0 cells added, removed, moved or resized; 81 spares used, 185 nets rerouted; masks Metal2 to Metal5, Via1 to Via4; proved by sign-off and by eqcheck against the RTL |
@@ -108,8 +110,9 @@ release 1.0 from commit 13fba59; their figures are in the run records
 ## Open items and what is not checked
 
 - Release 2.1 has had one `make signoff`, with the worst-path script mended
-  after it. `make signoff` and `make release` on one commit, `make
-  drc-extra` and the strict antenna deck alone are still to run.
+  after it, and the extra DRC rules at two lanes. `make signoff` and `make
+  release` on one commit, `make drc-extra` at four lanes and the strict
+  antenna deck alone are still to run.
 - The plan's fix for ties left the tie cell of a tie net that rev B empties
   unconnected. Sign-off counts such a cell as removed (8 at two lanes in the
   first trial), against rev B's target of none, so the ECO keeps the emptied
