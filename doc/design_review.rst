@@ -15,7 +15,7 @@ a wrong result, so the RTL was not changed for them. R31 to R38 come from a
 review of the four-lane floorplan and bus plan in the same way. None needed a
 change of the RTL or of the layout, only of the text. R39 to R44 come from the
 review of the plan for spare cells and a metal-only rev B (release 2.1), and
-R45 to R57 from two reviewers who then read only the requirements and the
+R45 to R57 from two independent reviews that then read only the requirements and the
 changed specification (sections Spare cells and Rev B in metal). None needed a
 change of the RTL. A fix marked open is not yet in the specification.
 

@@ -114,8 +114,8 @@ Via4 differed, and the check passed.
 Review
 ------
 
-Two reviewers read only the requirements and the changed specification. Their
-faults are rows R45 to R57 of the design review. The ECO's idle-cell rule now
+Two independent reviews read only the requirements and the changed
+specification. Their faults are rows R45 to R57 of the design review. The ECO's idle-cell rule now
 exempts a spare only while its inputs are tied, the ECO stops on an antenna
 violation left after its rounds, the spare check compares the two revisions'
 supply wiring, and it has bad cases for an unfixed spare, a connected output
