@@ -6,6 +6,10 @@
 // field payload to the owning lane, each through an output register. Breaks,
 // aborts and lost fields are signalled only once the output registers have
 // drained, so they never overtake a beat of the record they refer to.
+// A record dropped at its header is skipped to the end of its payload when its
+// kind gives its length, and to the next fe_sop when it does not. A run of
+// payload beats outside a record counts one drop at its first beat and is
+// discarded to the next fe_sop.
 
 module jd_input_unit #(
   parameter int LANES = 4
@@ -51,10 +55,17 @@ module jd_input_unit #(
   localparam logic [7:0] FIELD_LAST_BEAT = 8'd175;
   localparam logic [3:0] KIND_RESPONSE = 4'd0;
   localparam logic [3:0] KIND_FIELD = 4'd1;
+  // A skipped record's beat count starts here, so that its last payload beat
+  // has the count 255 for either kind.
+  localparam logic [7:0] RESPONSE_SKIP_FIRST = 8'd255 - RESPONSE_LAST_BEAT;
+  localparam logic [7:0] FIELD_SKIP_FIRST = 8'd255 - FIELD_LAST_BEAT;
 
-  typedef enum logic [1:0] {
+  // OUTSIDE: no record; DISCARD: to the next fe_sop, no further drop; SKIP: a
+  // dropped record of known length, to the end of its payload
+  typedef enum logic [2:0] {
     OUTSIDE,
     DISCARD,
+    SKIP,
     RESPONSE,
     FIELD
   } record_state_t;
@@ -273,10 +284,15 @@ module jd_input_unit #(
       end
     end else if (head_valid && head_sop) begin
       // header
-      if ((head_kind != KIND_RESPONSE && head_kind != KIND_FIELD) || !head_in_range) begin
+      if (head_kind != KIND_RESPONSE && head_kind != KIND_FIELD) begin
         pop = 1'b1;
         drop_event = 1'b1;
         record_state_next = DISCARD;
+      end else if (!head_in_range) begin
+        pop = 1'b1;
+        drop_event = 1'b1;
+        record_state_next = SKIP;
+        beat_count_next = head_kind == KIND_FIELD ? FIELD_SKIP_FIRST : RESPONSE_SKIP_FIRST;
       end else if (head_kind == KIND_FIELD) begin
         pop = 1'b1;
         if (field_wanted) begin
@@ -288,7 +304,8 @@ module jd_input_unit #(
           field_started_next = 1'b0;
         end else begin
           drop_event = 1'b1;
-          record_state_next = DISCARD;
+          record_state_next = SKIP;
+          beat_count_next = FIELD_SKIP_FIRST;
         end
       end else if (outputs_empty && lost_banks == 2'b00 && lost_count == 3'd0) begin
         // Response headers wait for both output registers to drain, so a
@@ -326,14 +343,27 @@ module jd_input_unit #(
           break_event = set_active && set_delivered;
           set_active_next = 1'b0;
           set_delivered_next = 1'b0;
-          record_state_next = DISCARD;
+          record_state_next = SKIP;
+          beat_count_next = RESPONSE_SKIP_FIRST;
         end
       end
     end else if (head_valid) begin
       // payload beat
       case (record_state)
-        OUTSIDE, DISCARD: begin
+        OUTSIDE: begin
           pop = 1'b1;
+          drop_event = 1'b1;
+          record_state_next = DISCARD;
+        end
+        DISCARD: begin
+          pop = 1'b1;
+        end
+        SKIP: begin
+          pop = 1'b1;
+          beat_count_next = beat_count + 8'd1;
+          if (beat_count == 8'd255) begin
+            record_state_next = OUTSIDE;
+          end
         end
         RESPONSE: begin
           if (response_free) begin

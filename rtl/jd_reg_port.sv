@@ -45,6 +45,7 @@ module jd_reg_port #(
   logic [15:0]      mask_value;
 
   logic             request_new;
+  logic [15:0]      word_addr;
   logic             write_load_any;
   logic [3:0]       write_load;
   logic             write_mask;
@@ -71,15 +72,16 @@ module jd_reg_port #(
   logic [2:0]       status_settle;
   logic [127:0]     snapshot;
 
-  // decode
+  // decode; address bits [1:0] are ignored
   assign request_new = reg_req & ~reg_ack & ~status_wait;
+  assign word_addr = {reg_addr[15:2], 2'b00};
 
   always_comb begin
     write_load = 4'b0000;
     write_mask = 1'b0;
     status_select = 1'b0;
     local_rdata = 32'd0;
-    case (reg_addr)
+    case (word_addr)
       16'h0000: local_rdata = ID_VALUE;
       16'h0004: begin
         write_load[0] = reg_we;
