@@ -19,8 +19,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Test controls
 # The chains shift, and test_mode holds both synchronized resets inactive.
+# The reset synchronizers' own flops are scan flops that rst_n and rst_reg_n
+# clear, so a chain that holds them shifts only while both pins are 1. With
+# the pins constant, shift mode has no reset paths to bound.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports rst_reg_n]
 
 # Port electrical
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -84,12 +89,6 @@ set_input_delay {*}$reg_edge -max 10.0 $reg_inputs
 set_input_delay {*}$reg_edge -min 0.0 $reg_inputs
 set_output_delay {*}$reg_edge -max 10.0 $reg_outputs
 set_output_delay {*}$reg_edge -min 0.0 $reg_outputs
-
-# Resets
-# Both resets assert asynchronously and are released through a synchronizer in their own clock domain,
-# so the raw port is bounded to one core period instead of being timed against a clock edge.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
-set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 
 # Register-port crossings
 # Configuration and status move between clk and clk_reg by four-phase handshakes through two-stage
