@@ -156,27 +156,44 @@ def case_malformed(lanes=2):
     # fourth lane 1 with the second
     a, b, c, d = 0, 1, lanes, lanes + 1
     data = dict(zip((a, b, c, d), bursts(rng, 4)))
+    response_length = 1 + jd.RESPONSE_BEATS
 
     def field(s, f):
         return jd.encode_field_record(s, f, data[s]["fields"][f]["y"])
 
+    def stray(count):
+        return [(0, int(v)) for v in rng.integers(0, 2 ** 48, count)]
+
     # carrier-sector b antenna 3 is cut after 100 payload beats by a header of unknown kind
     cut = jd.encode_response_record(b, 3, data[b]["responses"][3])[:101]
     unknown = [(1, jd.header(0xA, 1))] + [(0, int(v)) for v in rng.integers(0, 2 ** 48, 20)]
-    beats = sector_beats(a, data[a]["responses"]) + field(a, 0)
-    beats += sector_beats(b, data[b]["responses"])[:3 * (1 + jd.RESPONSE_BEATS)] + cut + unknown
-    beats += sector_beats(b, data[b]["responses"])[4 * (1 + jd.RESPONSE_BEATS):] + field(b, 0)
-    beats += sector_beats(c, data[c]["responses"]) + field(c, 0) + field(b, 1)
+    beyond = jd.encode_response_record(2 * lanes, 0, data[a]["responses"][0])
+    responses_b = sector_beats(b, data[b]["responses"])
+
+    # Runs of payload beats outside a record follow a refused field, a record beyond the
+    # lanes, a response refused by the set rules and a complete set. The beats after the
+    # unknown record's payload are still part of it.
+    beats = field(a, 0) + stray(3)
+    beats += sector_beats(a, data[a]["responses"]) + field(a, 0) + beyond + stray(4)
+    beats += responses_b[:3 * response_length] + cut + unknown + stray(6)
+    beats += responses_b[4 * response_length:5 * response_length] + stray(2)
+    beats += responses_b[5 * response_length:] + field(b, 0)
+    beats += sector_beats(c, data[c]["responses"]) + stray(5) + field(c, 0) + field(b, 1)
     beats += sector_beats(d, data[d]["responses"]) + field(d, 0) + field(c, 1) + field(d, 1)
 
-    text = (f"LANES = {lanes}. Carrier-sector {a} sends its responses and field 0 but never field 1.\n"
-            f"Carrier-sector {b} sends antennas 0 to 2, then antenna 3 is cut after 100 payload beats by\n"
-            "a header of kind 0xA with 20 payload beats; antennas 4 to 7 and both fields of\n"
-            f"carrier-sector {b} follow and are dropped. Carrier-sectors {c} and {d} are complete. The first\n"
-            f"response of carrier-sector {c} finds lane 0 still waiting for field 1 of carrier-sector {a},\n"
-            f"which is counted as lost. Drops: the cut record, the unknown record, antennas 4 to 7 and\n"
-            f"the two fields of carrier-sector {b} (8). Output: field 0 of carrier-sector {a} and both\n"
-            f"fields of carrier-sectors {c} and {d}.\n")
+    text = (f"LANES = {lanes}. The link opens with field 0 of carrier-sector {a}, refused because its\n"
+            f"responses have not arrived, and a run of 3 payload beats outside a record. Carrier-sector {a}\n"
+            "then sends its responses and field 0 but never field 1. Antenna 0 of carrier-sector\n"
+            f"{2 * lanes}, beyond the lanes, follows with a run of 4 beats after its payload. Carrier-sector\n"
+            f"{b} sends antennas 0 to 2, then antenna 3 is cut after 100 payload beats by a header of kind\n"
+            "0xA, whose record runs 26 beats to the next header; antennas 4 to 7 and both fields of\n"
+            f"carrier-sector {b} follow and are dropped, with a run of 2 beats after antenna 4.\n"
+            f"Carrier-sectors {c} and {d} are complete, with a run of 5 beats between the responses of\n"
+            f"carrier-sector {c} and its field 0. The first response of carrier-sector {c} finds lane 0 still\n"
+            f"waiting for field 1 of carrier-sector {a}, which is counted as lost. Drops: the early field 0\n"
+            f"of carrier-sector {a}, the record beyond the lanes, the cut record, the unknown record,\n"
+            f"antennas 4 to 7 and the two fields of carrier-sector {b} (10), and the four runs (14).\n"
+            f"Output: field 0 of carrier-sector {a} and both fields of carrier-sectors {c} and {d}.\n")
     return lanes, LOADING, 0xFFFF, beats, text
 
 
@@ -196,8 +213,8 @@ CASES = {
     FOUR + "malformed": lambda: case_malformed(4),
 }
 
-EXPECTED_COUNTS = {"lanes2": (12, 0), "lanes3": (12, 0), "lanes4": (12, 0), "malformed": (8, 1),
-                   FOUR + "malformed": (8, 1)}
+EXPECTED_COUNTS = {"lanes2": (12, 0), "lanes3": (12, 0), "lanes4": (12, 0), "malformed": (14, 1),
+                   FOUR + "malformed": (14, 1)}
 
 
 # files

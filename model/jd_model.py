@@ -362,11 +362,20 @@ class LinkModel:
             if self.current is not None and self.current["taken"]:
                 self._cut(self.current)
             self._start(data)
-        elif self.current is not None:
+        elif self.current is None:
+            self._stray_run()
+        else:
             self.current["payload"].append(data)
             if len(self.current["payload"]) == self.current["length"]:
                 self._finish(self.current)
                 self.current = None
+
+    # The first payload beat outside a record, also at the start of the stream as
+    # after a core reset, counts one drop; the rest of its run to the next fe_sop
+    # is discarded with it.
+    def _stray_run(self):
+        self._drop()
+        self.current = {"kind": None, "length": None, "payload": [], "taken": False}
 
     def _cut(self, record):
         self._drop()
@@ -641,6 +650,25 @@ def _check_record_rules():
     beats = full + encode_field_record(0, 0, y) + other + encode_field_record(4, 0, y)
     model = run_link(beats, 4, [0] * 4, 0xFFFF)
     assert model.fields == [(0, 0), (4, 0)] and model.lost == 1 and model.dropped == 0
+
+    # each run of payload beats outside a record counts once
+    run = [(0, int(value)) for value in rng.integers(0, 2 ** 48, 5)]
+    model = run_link(encode_field_record(0, 0, y) + run[:3], 4, [0] * 4, 0xFFFF)
+    assert model.fields == [] and model.dropped == 2
+    beats = full + run + encode_field_record(0, 0, y) + run[:1] + encode_field_record(0, 1, y)
+    model = run_link(beats, 4, [0] * 4, 0xFFFF)
+    assert model.fields == [(0, 0), (0, 1)] and model.dropped == 2
+
+    # a stream that starts inside a run, as after a core reset
+    model = run_link(run + full + encode_field_record(0, 0, y), 4, [0] * 4, 0xFFFF)
+    assert model.fields == [(0, 0)] and model.dropped == 1
+
+    # Dropped records of known kind end after their payload, so the beats after
+    # them are a new run; one of unknown kind runs to the next fe_sop.
+    beats = encode_field_record(8, 0, y) + run + encode_response_record(9, 0, responses[0]) + run
+    beats += [(1, 0x7000_0000_0000), (0, 1)] + run + encode_field_record(8, 1, y)[:40] + full
+    model = run_link(beats, 4, [0] * 4, 0xFFFF)
+    assert model.fields == [] and model.dropped == 6 and model.lost == 0
 
 
 def _check_set_after_break():

@@ -167,10 +167,10 @@ module jd_solver_tb;
     wait_fe_ready(2000);
   endtask
 
-  task automatic write_config(config_t cfg);
+  task automatic write_config(config_t cfg, bit [1:0] low_bits = 2'b00);
     register_job last;
-    for (int s = 0; s < 4; s++) void'(regs.post(1, ADDR_LOAD0 + 16'(4 * s), cfg.load[s]));
-    last = regs.post(1, ADDR_MASK, {16'h0, cfg.mask});
+    for (int s = 0; s < 4; s++) void'(regs.post(1, (ADDR_LOAD0 + 16'(4 * s)) | 16'(low_bits), cfg.load[s]));
+    last = regs.post(1, ADDR_MASK | 16'(low_bits), {16'h0, cfg.mask});
     regs.wait_job(last, "write");
   endtask
 
@@ -461,7 +461,10 @@ module jd_solver_tb;
     after = '0;
     foreach (list[i]) if (first_record[list[i]] > cut) after[list[i]] = 1;
     if (after == 0) bench_fail("case short has no carrier-sector after the cut");
-    drops = 0;
+
+    // The rest of the cut antenna reaches the input unit after the release as
+    // one run outside a record, which counts one drop.
+    drops = 1;
     for (int r = cut + 1; r < data.record.size(); r++)
       if (!after[data.record[r].sector]) drops++;
     out.expect_case(data, after);
@@ -931,8 +934,11 @@ module jd_solver_tb;
                                 16'hFFFC};
     bit [15:0] read_only [5] = '{ADDR_ID, ADDR_DROPS, ADDR_FIELDS, ADDR_CORR_MAX, ADDR_FIELD_MAX};
     bit [31:0] read_only_reset [5] = '{ID_BASE | lanes, 0, 0, 0, 0};
+    bit [15:0] writable [5] = '{ADDR_LOAD0, ADDR_LOAD0 + 4, ADDR_LOAD0 + 8, ADDR_LOAD0 + 12, ADDR_MASK};
     bit [31:0] load [4];
     bit [31:0] value;
+    bit [48:0] unknown_kind [$];
+    config_t written;
     int mask_changes = 0, table_changes = 0;
     bit traffic_done = 0;
     watchdog_cycles = 500_000;
@@ -947,6 +953,30 @@ module jd_solver_tb;
     foreach (read_only[i]) regs.expect_read(read_only[i], read_only_reset[i], "reset value");
     expect_config(reset_config(), "reset value");
     foreach (unmapped[i]) regs.expect_read(unmapped[i], 0, "unmapped");
+
+    // address bits [1:0] ignored
+    phase = "address bits 1 and 0";
+    begin
+      bit [31:0] load_read, id_read;
+      regs.write(ADDR_LOAD0 | 16'h1, 32'h5A5A_0001);
+      regs.read(ADDR_LOAD0, load_read);
+      regs.read(ADDR_ID | 16'h1, id_read);
+      if (load_read !== 32'h5A5A_0001 || id_read !== (ID_BASE | lanes))
+        bench_fail($sformatf("LOAD0 reads 0x%08h after 0x5a5a0001 was written at 0x%04h, and ID at 0x%04h reads 0x%08h, expected 0x%08h",
+                             load_read, ADDR_LOAD0 | 16'h1, ADDR_ID | 16'h1, id_read, ID_BASE | lanes));
+    end
+    written = reset_config();
+    foreach (writable[i])
+      for (int low = 1; low < 4; low++) begin
+        bit [31:0] pattern = writable[i] == ADDR_MASK ? {16'h0, 16'($urandom)} : $urandom;
+        regs.write(writable[i] | 16'(low), pattern);
+        apply_write(written, writable[i], pattern);
+        for (int other = 0; other < 4; other++)
+          regs.expect_read(writable[i] | 16'(other), pattern, $sformatf("written at 0x%04h", writable[i] | 16'(low)));
+      end
+    foreach (unmapped[i]) regs.write(unmapped[i] | 16'($urandom_range(1, 3)), $urandom);
+    foreach (unmapped[i]) regs.expect_read(unmapped[i] | 16'($urandom_range(1, 3)), 0, "unmapped");
+    expect_config(written, "after unmapped writes with address bits 1 and 0 set");
 
     // read and write back
     phase = "read and write back";
@@ -992,7 +1022,10 @@ module jd_solver_tb;
     variant.push_back(table_b);
     variant[3].mask = ~data.cfg.mask;
     expect_variants(data, variant);
-    write_config(data.cfg);
+
+    // The case's configuration goes in with address bits [1:0] set, so the
+    // traffic shows that such writes reach the core.
+    write_config(data.cfg, 2'($urandom_range(1, 3)));
     link.send(data.beat);
     fork
       begin
@@ -1024,6 +1057,22 @@ module jd_solver_tb;
     regs.write(ADDR_DROPS, 32'hFFFF_FFFF);
     regs.write(ADDR_FIELDS, 32'h0);
     check_case_status(data);
+
+    // Read-only registers with address bits [1:0] set. A record of unknown
+    // kind first makes DROPS nonzero, as an unmapped read gives zero.
+    phase = "read-only registers at address bits 1 and 0";
+    unknown_kind.push_back({1'b1, 4'd9, 44'h0});
+    link.send(unknown_kind);
+    while (!link.idle()) @(posedge clk);
+    repeat (20) @(posedge clk);
+    check_status(data.meta[3] + 1, data.meta[4], data.expected.size() / RECORDS_PER_FIELD);
+    foreach (read_only[i]) begin
+      regs.read(read_only[i], value);
+      for (int low = 1; low < 4; low++) begin
+        regs.write(read_only[i] | 16'(low), ~value);
+        regs.expect_read(read_only[i] | 16'(low), value, "read-only");
+      end
+    end
   endtask
 
   // pass-through patterns, traffic and resets
