@@ -117,6 +117,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops and the chains are stitched after the floorplan; the RTL ties the scan outputs low"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "The register port ignores address bits [1:0] (interface specification, Register port), so no logic reads them."
+
 # Register-port crossings, functional mode
 [[crossing]]
 scheme = "synchroniser"
