@@ -63,8 +63,10 @@ change of the RTL. A fix marked open is not yet in the specification.
        to 3 within three cycles, while the reciprocal unit read R0[3][3] no
        earlier than cycle 12, so a lane swept with wrong reciprocals.
      - moderate
-     - The 16 sums are copied to a holding register at the end of antenna 7,
-       and the reciprocals take free bus cycles.
+     - The diagonal tiles come first in every antenna. The 16 sums are copied
+       to a holding register once antenna 7's last diagonal tile is done, and
+       the reciprocals start then and take free bus cycles (specification,
+       section Correlator).
      - The workload run, with back-to-back carrier-sectors of different
        channels compared bit for bit with the reference model.
    * - R5

@@ -137,7 +137,6 @@ every register at a port within 0.188, 0.117 and 0.101 ns of it, and
 Every flop is a scan flop, 27,212 in all. Chains 0 to 14 hold 1,791 or 1,792
 flops on ``clk``, and chain 15 the register port's 339 on ``clk_reg``. A shift
 through every chain of the final netlist passed (``make scan-sim``).
-``scan_en`` and ``test_mode`` each drive one buffer beside their pins.
 
 In that run the block met setup by 0.719 ns at the slow corner (the
 reciprocal unit's denominator) and hold by 0.073 ns at the fast corner, and
@@ -147,15 +146,15 @@ functional mode at the typical corner, and the static drop was 7.25 mV
 net. Rev B adds 159 cells (one AND gate on each of the 32
 iterate bits of each lane, 20 enable buffers and 11 delay cells that keep the
 scan chains ungated) and moves none; sign-off proved its routed
-netlist equal to rev B's synthesis, and eqcheck proved it equal to its
-patched RTL.
+netlist equal to rev B's synthesis, and the equivalence check proved it equal
+to its patched RTL.
 
 Ports and edges
 ---------------
 
 The budget is the part of the cycle that the chip may spend outside the block,
-as an input or output delay in functional mode. Every port but the clocks,
-``scan_en`` and ``test_mode`` has a buffer beside its pin inside the block.
+as an input or output delay in functional mode. Every port but the clocks has a
+buffer beside its pin inside the block.
 
 =====  ================  ==================================================  ========  ==========
 edge   interface         ports                                               clock     budget
@@ -281,18 +280,20 @@ the reset's own clock.
 
 At power-up the chip goes through these steps:
 
-#. ``test_mode`` and ``scan_en`` are held at 0. ``test_mode`` = 1 holds both
-   resets inactive, so it must stay 0 in functional operation.
+#. ``test_mode`` and ``scan_en`` are held at 0. ``test_mode`` = 1 holds the
+   synchronized resets inactive whatever the reset pins do, so it must stay 0
+   in functional operation. In shift mode both reset pins are held at 1 as
+   well (see Scan).
 #. ``clk`` and ``clk_reg`` start, and each reset is held low for at least four
    cycles of its own clock (32 ns for ``rst_n``, 80 ns for ``rst_reg_n``).
 #. The resets are released in either order.
 #. The core asks the register port for its configuration and holds
    ``fe_ready`` at 0 until it has arrived. LOAD0 to LOAD3 and MASK can be
    written at any time, also while the core is in reset. Such writes are kept
-   and sent when the core leaves reset, and a written value reaches the core at
-   the latest 16 cycles of ``clk_reg`` after its ``reg_ack``.
-#. Once ``fe_ready`` rises, the front end may send. Beats count only from the
-   next ``fe_sop``.
+   and sent when the core leaves reset. How soon the core holds them is given
+   in the interface specification, section Configuration in the core.
+#. Once ``fe_ready`` rises, the front end may send. Beats before the next
+   ``fe_sop`` are dropped.
 
 The ID register reads 0x4A440002 (LANES = 2 in bits [3:0]). The pass-through
 stages have no reset, so ``dl_east_data`` and ``dl_east_valid`` are unknown
@@ -324,14 +325,15 @@ Link order
 The front end sends, for each carrier-sector ``c`` in turn, the responses of
 ``c`` (antennas 0 to 7), field 0 of ``c`` and then field 1 of ``c - 1``. After
 the last carrier-sector of a subframe, or before a pause, it sends that
-carrier-sector's field 1 right after the field 1 before it. Every record starts
-with ``fe_sop`` on its header beat, and only carrier-sectors below
-``2 x LANES`` are served, which is 0 to 3 in this build (the ID register
-gives LANES). The block holds ``fe_ready`` at 0 while a lane's waiting area is
-busy, which in steady state stretches a field record to about 450 cycles
-(estimated in the specification, section Store port). Any other order can
-stall the correlator, and records that break the rules are dropped and
-counted.
+carrier-sector's field 1 right after the field 1 before it. A carrier-sector
+without a burst is left out, and the carrier-sector before it then ends as
+before a pause. Every record starts with ``fe_sop`` on its header beat, and only
+carrier-sectors below ``2 x LANES`` are served, which is 0 to 3 in this build
+(the ID register gives LANES). The block holds ``fe_ready`` at 0 while a lane's
+waiting area is busy, which in steady state stretches a field record to about
+450 cycles (estimated in the specification, section Store port). Any other
+order can stall the correlator, and records that break the rules are dropped
+and counted.
 
 Scan
 ----
@@ -368,7 +370,9 @@ The shift SDC sets up scan shift as follows.
 setting                     value
 ==========================  ============================================================
 ``scan_en``, ``test_mode``  1 and 1. ``scan_en`` opens every clock gate, and
-                            ``test_mode`` holds both resets inactive.
+                            ``test_mode`` holds the synchronized resets inactive.
+``rst_n``, ``rst_reg_n``    1 and 1, since the reset synchronizers' own flops are in the
+                            chains and the reset pins clear them.
 ``clk``, ``clk_reg``        40.0 ns each, 1.2 ns setup and 0.05 ns hold uncertainty
 ``scan_in``, ``scan_out``   3.2 ns in and out, on ``clk`` for chains 0 to 14 and on
                             ``clk_reg`` for chain 15
@@ -377,10 +381,9 @@ functional ports            their functional budgets, so that every path stays t
 
 In the release sign-off run shift mode kept 5.664 ns of setup slack
 at the slow corner and 0.075 ns of hold slack at the fast corner. ``scan_en``
-has no buffer at its pin and feeds the top of a buffer tree that spans the
-block. In the Liberty views of that run's layout its pin has 0.47 pF at the
-typical corner (0.53 pF in the slow view, 0.005 pF more in rev B's), which the
-chip's driver must be sized for.
+and ``test_mode`` each load the chip with one cell input, that of the buffer
+beside the pin. At placement of the two-lane block the two pins carried 12.6 fF
+and 8.0 fF at the slow corner (run record *Weak drivers after repair*).
 
 Power
 -----

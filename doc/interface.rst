@@ -8,9 +8,9 @@ the block specification.
 Ports
 -----
 
-==================  =====  ======  =========  ==========================================
+==================  =====  ======  =========  ==============================================
 port                dir    width   clock      use
-==================  =====  ======  =========  ==========================================
+==================  =====  ======  =========  ==============================================
 clk                 in     1       -          core clock, 8.0 ns
 rst_n               in     1       clk        core reset, active low, asynchronous assert
 clk_reg             in     1       -          register port clock, 20.0 ns
@@ -33,17 +33,22 @@ dl_west_valid       in     1       clk        downlink valid
 dl_east_data        out    192     clk        downlink bus to the antenna interface
 dl_east_valid       out    1       clk        downlink valid
 scan_en             in     1       -          scan shift enable
-test_mode           in     1       -          test mode, holds resets inactive
+test_mode           in     1       -          test mode, holds the synchronized resets inactive
 scan_in             in     16      -          scan chain inputs
 scan_out            out    16      -          scan chain outputs
-==================  =====  ======  =========  ==========================================
+==================  =====  ======  =========  ==============================================
+
+In shift mode (``scan_en`` and ``test_mode`` at 1) ``rst_n`` and ``rst_reg_n``
+must be held at 1 as well, because the reset synchronizers' own flops sit in the
+scan chains and the reset pins clear them.
 
 Front-end link
 --------------
 
 A beat moves when ``fe_valid`` and ``fe_ready`` are both 1 at a rising edge of
-``clk``. A record is a header beat, marked by ``fe_sop``, followed by its
-payload beats with ``fe_sop`` low.
+``clk``. A beat that has not moved may be changed or withdrawn. A record is a
+header beat, marked by ``fe_sop``, followed by its payload beats with
+``fe_sop`` low.
 
 Header beat:
 
@@ -69,7 +74,8 @@ The front end sends, for each carrier-sector ``c`` in turn: the responses of
 ``c`` (antennas 0 to 7), field 0 of ``c``, then field 1 of ``c - 1``. After the
 last carrier-sector of a subframe, or before any pause in traffic, it sends
 that carrier-sector's field 1 immediately after the preceding carrier-sector's
-field 1.
+field 1. A carrier-sector without a burst is left out, and the carrier-sector
+before it then ends as before a pause.
 
 Record rules (every dropped record is counted in DROPS):
 
@@ -81,18 +87,20 @@ Record rules (every dropped record is counted in DROPS):
   unknown kind, are accepted and dropped with their payload.
 * Responses are taken only as a complete set, antennas 0 to 7 of one
   carrier-sector in order. Antenna 0 starts a set. Any other response record
-  that is not the next antenna of the set in progress is dropped, and breaks
-  that set: its bank is not marked complete and its fields are refused.
+  for a carrier-sector below ``2 x LANES`` that is not the next antenna of the
+  set in progress is dropped, and breaks that set: its bank is not marked
+  complete and its fields are refused.
 * A malformed response record, and an antenna 0 that starts while a set is in
   progress, also break the set in progress.
 * A field record is taken only for a carrier-sector whose eight responses all
   arrived, field 0 first. Otherwise it is dropped.
 * Each field of a set is taken once. A second record of a field that was
   already taken is dropped.
-* When the header of any response record is taken for a carrier-sector of a
-  lane, each of that lane's two banks whose responses all arrived but which
-  still lacks a field, the bank of the header's own carrier-sector included,
-  has its missing fields counted as lost and is released.
+* When a response header for a carrier-sector below ``2 x LANES`` is accepted,
+  also one that the set rules drop, each of that lane's two banks whose
+  responses all arrived but which still lacks a field, the bank of the header's
+  own carrier-sector included, has its missing fields counted as lost and is
+  released.
 * ``fe_ready`` is 0 while the buffer behind the next beat is full, while the
   core is in reset, and after a core reset until the register port's
   configuration has reached the core.
@@ -146,7 +154,7 @@ address  name               type  reset        contents
 0x0008   LOAD1              RW    0            loading L[1]
 0x000C   LOAD2              RW    0            loading L[2]
 0x0010   LOAD3              RW    0            loading L[3]
-0x0014   MASK               RW    0x0000FFFF   active-code mask, bit k = code k
+0x0014   MASK               RW    0x0000FFFF   active-code mask, bit k = code k, bits [31:16] read 0
 0x0020   DROPS              RO    0            dropped records [15:0], lost fields [31:16]
 0x0024   FIELDS             RO    0            fields solved, modulo 2^32
 0x0030   CORR_MAX           RO    0            most cycles of one carrier-sector's correlation
@@ -154,8 +162,8 @@ address  name               type  reset        contents
 =======  =================  ====  ===========  ================================
 
 DROPS, CORR_MAX and FIELD_MAX saturate, and FIELDS wraps. Address bits [1:0]
-are ignored. Reads of the status registers (0x0020 to 0x0034) take a
-snapshot from the core. Writes to the read-only registers are ignored and
+are ignored. Reads of DROPS, FIELDS, CORR_MAX and FIELD_MAX take a snapshot
+from the core. Writes to the read-only registers are ignored and
 acknowledged.
 
 Status counters
@@ -182,14 +190,16 @@ the register port sends the whole configuration to the core. A transfer that is
 already in flight finishes with the values it holds, and the newest values
 follow in the next transfer, so the core always ends with the last values
 written. Outside resets, the core holds a written value at the latest 16 cycles
-of ``clk_reg`` after the write's ``reg_ack``.
+of ``clk_reg`` after the write's ``reg_ack``. After a reset, the core holds the
+configuration, with any value written during the reset, at the latest 16 cycles
+of ``clk_reg`` after the later release.
 
 Each lane copies MASK when it starts a field, so all records of a field carry
 flags from one mask. The reciprocal unit copies the loading table when it
 starts a carrier-sector's reciprocals, so all 64 reciprocals of a carrier-sector
-use one table. A field or carrier-sector that starts before the write's
-``reg_req`` rises uses the old value. One that starts 16 or more cycles of
-``clk_reg`` after ``reg_ack`` uses the new value, and one that starts in
+use one table. A field, or a carrier-sector's reciprocals, that start before the
+write's ``reg_req`` rises use the old value. One that starts 16 or more cycles
+of ``clk_reg`` after ``reg_ack`` uses the new value, and one that starts in
 between may use either.
 
 Where requests meet
@@ -283,7 +293,8 @@ any cycle, also in the middle of a transfer.
    * - front-end link
      - ``fe_ready`` is 0 from the assertion until the configuration has
        reached the core after release. A record in flight is lost, and after
-       release beats are dropped until the next ``fe_sop``.
+       release beats are dropped until the next ``fe_sop``, as one run outside
+       a record.
      - Not affected.
      - As for ``rst_n``. The configuration is sent once both resets have been
        released.
@@ -293,9 +304,9 @@ any cycle, also in the middle of a transfer.
      - Not affected.
      - As for ``rst_n``.
    * - register port
-     - Reads of ID, LOAD0 to LOAD3 and MASK, and all writes, are answered. A
-       status read waits until the core is out of reset and returns a snapshot
-       taken after the reset.
+     - Reads of ID, LOAD0 to LOAD3, MASK and unmapped addresses, and all
+       writes, are answered. A status read waits until the core is out of
+       reset and returns a snapshot taken after the reset.
      - ``reg_ack`` stays 0. A request that is held across the reset is served
        after release as a new request.
      - As for ``rst_reg_n``, and a status read then also waits for the core.

@@ -222,8 +222,8 @@ lanes2      2      12,156       2,816     12     0     207,436    records for ca
                                                                   the served ones
 lanes3      3      16,848       4,224     12     0     291,448    records for carrier-sectors 6, 7 and 15
 lanes4      4      21,540       5,632     12     0     375,460    records for carrier-sectors 8, 9 and 15
-malformed   2      9,080        1,760     8      1     150,940    cut record, unknown kind, refused fields, a lost
-                                                                  field
+malformed   2      9,526        1,760     14     1     157,672    cut record, unknown kind, refused fields, runs of
+                                                                  stray payload beats, a lost field
 ==========  =====  ===========  ========  =====  ====  =========  ==================================================
 
 In the full-scale carrier-sector codes 0 to 11 carry +-2047 on every chip of
@@ -234,25 +234,9 @@ values of 2047 and -2048. 157 of its 752 stored coefficient components and
 Record rules as modelled
 ------------------------
 
-Where the record rules leave a choice, the link model reads them as follows,
-and the cases avoid the doubtful ones except where noted.
+Where the record rules leave a choice, the link model reads them as follows.
 
-* A record cut short by ``fe_sop`` counts as one dropped record. A cut
-  response record breaks its set (used in ``malformed``).
 * A record already dropped at its header (unknown kind, carrier-sector at or
-  above ``2 x LANES``, refused) is counted once, also when a header cuts it.
-  Such records have no other effect, so they neither break a set nor release a
-  bank (``lanes2``, ``lanes3`` and ``lanes4`` place them between complete
-  sets).
-* Antennas of a broken set that arrive later are each dropped and counted, and
-  so are the set's field records (used in ``malformed``).
-* A set that is broken before its bank completes loses no fields, because no
-  fields were owed.
-* The lost-field rule counts every missing field of every bank of the lane
-  that has not received both fields, including a bank of the same
-  carrier-sector from an earlier timeslot.
-* Stray payload beats outside a record are not counted as records (no case
-  sends them).
-* Antenna 0 for a new carrier-sector while a set is in progress starts the new
-  set without a count (no case sends it).
-* A field record cut short may be sent again (no case sends it).
+  above ``2 x LANES``, refused) is counted once, also when a header cuts it
+  short.
+* A field record cut short may be sent again.

@@ -227,10 +227,18 @@ twice while carrier-sector 0 is on antenna 7, the copy needs 496 cycles to
 load and follows antenna 7 at once, so antennas 1 to 7 of carrier-sector 1
 start exactly 16,608 cycles after those of carrier-sector 0.
 
-The 16 diagonal sums are copied to a holding register at the end of antenna 7.
-The reciprocal unit reads only the holding register and writes its 32 words in
-bus cycles that the correlator leaves free. The correlator writes 188 words an
-antenna, so more than 90% of bus cycles are free.
+A break before the correlator has claimed the set's bank frees the set's
+antennas in the buffer at once.
+
+The diagonal tiles come first in every antenna, so the 16 diagonal sums are
+copied to a holding register 384 cycles after the correlator's first read of
+antenna 7, once its last diagonal tile is done. That first read comes four
+cycles ahead of the first tile, in the priming chip or in the last chip of
+antenna 6. The reciprocals, and with them the copy of the loading table, start
+in the next cycle, about 1,700 cycles before antenna 7 ends. The reciprocal
+unit reads only the holding register and writes its 32 words in bus cycles
+that the correlator leaves free. The correlator writes 188 words an antenna, so
+more than 90% of bus cycles are free.
 
 Lane
 ~~~~
@@ -758,8 +766,11 @@ second, so that the first stage drives nothing but the second, and no chain
 ends on a first stage (it would then drive ``scan_out`` as well). The core's
 chains hold 1,101 or 1,102 flops each at two lanes and 1,791 or 1,792 at four,
 and the register port's chain 339 at both. In shift mode
-``test_mode`` holds both resets inactive and ``scan_en`` opens every clock
-gate. A shift simulation through every chain checks the stitching.
+``test_mode`` holds the synchronized resets inactive and ``scan_en`` opens every
+clock gate. The reset synchronizers' own flops are scan flops that ``rst_n``
+and ``rst_reg_n`` clear, which is why both pins must be held at 1 while the
+chains shift. The shift constraints set them to 1. A shift simulation through
+every chain checks the stitching.
 
 Floorplan
 ---------
