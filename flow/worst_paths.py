@@ -277,8 +277,8 @@ def read_annotation(folder):
     if [kind for _, kind in counts] != ["unannotated", "partially unannotated"]:
         raise Fault("unparsed", f"{filename}: no driver counts")
     listed = [line.strip() for line in text.splitlines() if line.startswith(" ")]
-    # Outputs with no load carry no parasitics: unused macro read ports and spare cells, and the tie
-    # cells whose spares rev B took (unloaded.txt, written by the same session)
+    # Drivers with no load carry no parasitics: unused macro read ports and spare cells, the tie cells
+    # whose spares rev B took, and unread input ports (unloaded.txt, written by the same session)
     unloaded_file = os.path.join(folder, "unloaded.txt")
     if not os.path.exists(unloaded_file):
         raise Fault("missing", f"{unloaded_file} does not exist")
@@ -361,7 +361,7 @@ def main():
                     raise Fault("signoff", f"{session}: worst {check} slack {ours[check]:.4f} ns, sign-off's "
                                 f"{theirs[check]:.4f} ns")
             notes.append(f"{session}: worst setup {ours['setup']:.4f} ns (sign-off {theirs['setup']:.4f}), worst hold "
-                         f"{ours['hold']:.4f} ns (sign-off {theirs['hold']:.4f}), {unannotated} unloaded outputs "
+                         f"{ours['hold']:.4f} ns (sign-off {theirs['hold']:.4f}), {unannotated} unloaded drivers "
                          "without parasitics")
         except Fault as fault:
             faults.append(fault)

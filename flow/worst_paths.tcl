@@ -28,9 +28,14 @@ set sta_gated_clock_checks_enabled 1
 read_spef $spef
 tee -quiet -file $out/annotation.txt {report_parasitic_annotation -report_unannotated}
 
-# Outputs with no load, which carry no parasitics: unused spares and macro read ports, and tie cells
-# whose spares rev B took
+# Drivers with no load, which carry no parasitics: unused spares and macro read ports, tie cells
+# whose spares rev B took, and input ports that no logic reads (reg_addr[1:0])
 set unloaded [open $out/unloaded.txt w]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} { puts $unloaded [$bterm getName] }
+}
 foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
