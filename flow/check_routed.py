@@ -96,15 +96,23 @@ def main():
     for mode in arguments.modes:
         lines = report(f"{mode}.sdc.txt")
         warnings += [f"{mode}: {line.strip()}" for line in lines or [] if line.strip()]
+        unread = {line.strip() for line in report(f"{mode}.unread.txt") or [] if line.strip()}
         lines = report(f"{mode}.setup.txt")
+        warnings_of_mode = []
         for number, line in enumerate(lines or [], 1):
             if line.startswith("Warning: "):
-                unconstrained.append(f"{mode}: {line[9:]}")
-            elif line.startswith("  ") and unconstrained:
-                if len(unconstrained[-1]) < 200:
-                    unconstrained[-1] += " " + line.strip()
+                warnings_of_mode.append([line[9:], []])
+            elif line.startswith("  ") and warnings_of_mode:
+                warnings_of_mode[-1][1].append(line.strip())
             elif line.strip():
                 unparsed.append(f"{mode}.setup.txt:{number}: {line}")
+        for text, names in warnings_of_mode:
+            if "unconstrained endpoints" in text:
+                names = [name for name in names if name not in unread]
+                if not names:
+                    continue
+            message = f"{mode}: {text} {' '.join(names)}".strip()
+            unconstrained.append(message[:200])
     judge.item("sdc", not warnings, "; ".join(warnings[:6]) if warnings else "read without warnings in " + ", ".join(arguments.modes))
     judge.item("constrained", not unconstrained, "; ".join(unconstrained[:6]) if unconstrained else "every endpoint constrained, every register clocked")
 

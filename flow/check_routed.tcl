@@ -24,6 +24,15 @@ tee -quiet -file $checks/$mode.setup.txt {
     check_setup -verbose -unconstrained_endpoints -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
 }
 
+# Inputs that no cell reads (reg_addr[1:0]) end no path, and the timer lists them as unconstrained
+set unread [open $checks/$mode.unread.txt w]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} { puts $unread [$bterm getName] }
+}
+close $unread
+
 # Parasitics of the routed wires
 # The SPEF is only a way into the timer, so it is dropped once read.
 set spef $checks/$mode.spef
