@@ -97,7 +97,7 @@ same layout) it left the same 134 undecided after 41 minutes, so more time
 does not settle it, and patience went back to 2. The same proof passed for
 the four-lane base revision and for both two-lane levels. The item stands in
 ``signoff/pending`` with a reason starting ``tool:``, and ``make revb-equiv
-LEVEL=jd_solver_lanes4``, in which eqcheck proved rev B's final netlist equal
+LEVEL=jd_solver_lanes4``, in which the equivalence check proved rev B's final netlist equal
 to the patched RTL (exit 0 in 91 s), stands in for it.
 
 The third CI run (commit 72d75b0, fresh clone, empty HOME, beside the two

@@ -111,7 +111,7 @@ GDS:
 
 Scan shift passed through all 16 chains of both revisions at both lane
 counts (each with its cut chain caught), and so did the four-state reset
-simulation (its missing reset caught), the LANES = 3 and 4 runs, eqcheck of
+simulation (its missing reset caught), the LANES = 3 and 4 runs, the equivalence check of
 both routed netlists and of rev B against its patched RTL, clock skew and
 utilization.
 
@@ -184,7 +184,7 @@ written
 The only setting that makes the multipliers alike costs 0.9 ns on the lane
 accumulator before layout, and the four-lane block meets setup by 0.219 ns, so
 none was taken. The ``tool:`` row in ``signoff/pending`` stays, with
-eqcheck's proof of rev B's final netlist against its patched RTL standing in.
+The equivalence check's proof of rev B's final netlist against its patched RTL standing in.
 
 The extra DRC rules at four lanes
 ---------------------------------

@@ -20,7 +20,7 @@ now comes from this run.
 
 Each level failed on one own check, the worst-path script; every other own
 check passed at both lane counts (spares on both revisions, masks, scan shift
-of both revisions with a cut chain caught, reset, LANES = 3 and 4, eqcheck of
+of both revisions with a cut chain caught, reset, LANES = 3 and 4, the equivalence check of
 the routed netlists and of rev B, floorplan, utilization, clock skew, current
 density, strict antennas).
 

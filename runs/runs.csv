@@ -74,3 +74,7 @@ release 2.1 01c3e55 two lanes rev B,Release 2.1 sign-off,2,sign-off,0.602,0.000,
 release 2.1 01c3e55 four lanes,Release 2.1 sign-off,4,sign-off,0.673,0.000,0.081,,0,6794986
 release 2.1 01c3e55 four lanes rev B,Release 2.1 sign-off,4,sign-off,0.673,0.000,0.081,,0,6794986
 release 2.1 01c3e55 two lanes extra DRC,Release 2.1 sign-off,2,extra DRC rules,,,,,0,4558869
+port mends f443689 two lanes,Port mends and new layouts,2,sign-off,0.691,0.000,0.080,,0,4558869
+port mends f443689 two lanes rev B,Port mends and new layouts,2,sign-off,0.690,0.000,0.080,,0,4558869
+port mends f443689 four lanes,Port mends and new layouts,4,sign-off,0.561,0.000,0.054,,0,6794986
+port mends f443689 four lanes rev B,Port mends and new layouts,4,sign-off,0.561,0.000,0.054,,0,6794986
