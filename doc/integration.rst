@@ -29,27 +29,17 @@ its own set of views, named after the revision, but the cell inside every view
 is ``jd_solver`` in both. A chip therefore takes one revision or the other, and
 cannot load both sets of views into one library without renaming one.
 
-Since release 2.1 the base revision carries spare cells, and rev B differs
-from it only in metal (section Rev B). The spares add 1,596 cells (14,747 um2)
-at two lanes and 2,323 (21,468 um2) at four, inside the same outline. In the
-sign-off run of commit 01c3e55 the two-lane block met setup by 0.602 ns and
-hold by 0.075 ns, drew 81.3 mW on the workload and dropped 4.77 mV (0.40%);
-the four-lane figures are in section Four-lane block. Other layout figures in
-this document are those of the releases they name.
+The base revision carries spare cells, and rev B differs from it only in metal
+(section Rev B). The spares add 1,596 cells (14,747 um2) at two lanes and
+2,323 (21,468 um2) at four, inside the same outline.
 
-The figures below that the layout decides come from the release 1.1 sign-off
-of commit cef4823: one ``make signoff`` from an empty build folder, followed by
-``make release`` on the same commit (run record "Release 1.1 sign-off"). Release
-1.1 recovered area in the lanes at unchanged function and keeps release 1.0's
-outline, pins, supply pins and port timing. Each table or paragraph names the
-run where it uses it, so the figures can be checked against a later one.
-Release 2.0 rebuilt the two-lane block from the same outline, pins and port
-budgets with each lane MAC's products built as a module of their own; in its
-sign-off run of commit 7b9c8fd the two-lane block met setup by 0.630 ns and
-hold by 0.074 ns, drew 82.4 mW on the workload, dropped 4.73 mV (0.39%) and
-had a clock insertion of 2.388 ns (mean, slow corner, ``make clock-skew``)
-with 0.288 ns of skew; rev B added 76 cells. The two-lane tables below are
-still those of release 1.1.
+Every figure in this document that the layout decides comes from one
+``make signoff`` of commit f443689 from a fresh clone with an empty build
+folder (run record "Port mends and new layouts"), which built and signed off
+all four levels and made the measurements named below beside sign-off. The
+two-lane block keeps release 1.0's outline, pins, supply pins and port timing.
+In this run it met setup by 0.691 ns at the slow corner (the reciprocal unit's
+remainder) and hold by 0.080 ns at the fast corner.
 
 Four-lane block
 ---------------
@@ -57,47 +47,39 @@ Four-lane block
 ``jd_solver_lanes4`` and its rev B ``jd_solver_lanes4_revb`` have the same
 ports as the two-lane block, on the same edges and layers, with the same
 budgets. Only the positions along the edges differ, since the outline is
-larger. The figures here come from the release 2.0 sign-off run of commit
-7b9c8fd (run record *Release 2.0 sign-off*), in which both four-lane
-revisions were built from an empty build folder, and from ``make
-clock-skew``, ``make scan-sim`` and ``make pin-table`` in that run. ``make
-release`` on the same commit passed the release bars at all four levels with
-the same figures. ``make handoff LEVEL=jd_solver_lanes4``
-and ``make handoff-revb LEVEL=jd_solver_lanes4`` build its views, named after
-the level.
-
-In the sign-off run of commit 01c3e55 (release 2.1, with spare cells) the
-four-lane block met setup by 0.673 ns and hold by 0.081 ns, drew 141.7 mW on
-the workload and dropped 7.08 mV (0.59%), with a clock insertion of 2.221 ns
-(mean, slow corner) and 0.346 ns of skew. The tables of this section are
-release 2.0's.
+larger. The layout places these pins within a stretch of their edge rather
+than from a frozen list, so the pin table below holds for this layout.
+``make handoff LEVEL=jd_solver_lanes4`` and ``make handoff-revb
+LEVEL=jd_solver_lanes4`` build its views, named after the level. The figures
+here come from the same run, and from ``make clock-skew``, ``make scan-sim``
+and ``make pin-table`` on its layouts.
 
 The pins, from the hand-off LEF (``make pin-table LEVEL=jd_solver_lanes4``):
 
 =====  ======  =================  ====  ==================
 edge   layer   port               pins  span (um)
 =====  ======  =================  ====  ==================
-north  Metal4  ``fe_data``        48    1582.56 to 1692.96
-north  Metal4  ``fe_sop``         1     1655.52
-north  Metal4  ``fe_valid``       1     1693.92
-north  Metal4  ``fe_ready``       1     1695.84
+north  Metal4  ``fe_data``        48    1575.84 to 1648.80
+north  Metal4  ``fe_sop``         1     1588.32
+north  Metal4  ``fe_valid``       1     1663.20
+north  Metal4  ``fe_ready``       1     1667.04
 south  Metal4  ``scan_in``        16    40.80 to 3239.52
-south  Metal4  ``dm_valid``       1     1572.96
-south  Metal4  ``dm_ready``       1     1573.92
+south  Metal4  ``scan_out``       16    1498.08 to 1885.92
+south  Metal4  ``dm_valid``       1     1572.00
+south  Metal4  ``dm_ready``       1     1572.96
 south  Metal4  ``dm_data``        48    1574.88 to 1620.00
-south  Metal4  ``clk``            1     1620.96
-south  Metal4  ``rst_n``          1     1621.92
-south  Metal4  ``scan_en``        1     1646.88
-south  Metal4  ``test_mode``      1     1654.56
-south  Metal4  ``reg_rdata``      32    1660.32 to 2032.80
-south  Metal4  ``reg_wdata``      32    1672.80 to 2014.56
-south  Metal4  ``rst_reg_n``      1     1685.28
-south  Metal4  ``clk_reg``        1     1836.96
-south  Metal4  ``reg_addr``       16    1992.48 to 2038.56
-south  Metal4  ``reg_we``         1     2005.92
-south  Metal4  ``reg_req``        1     2015.52
+south  Metal4  ``clk``            1     1621.92
+south  Metal4  ``scan_en``        1     1657.44
+south  Metal4  ``rst_n``          1     1658.40
+south  Metal4  ``test_mode``      1     1659.36
+south  Metal4  ``reg_addr``       16    1660.32 to 2038.56
+south  Metal4  ``rst_reg_n``      1     1960.80
+south  Metal4  ``reg_we``         1     1961.76
+south  Metal4  ``reg_wdata``      32    1962.72 to 2003.04
+south  Metal4  ``clk_reg``        1     1984.80
+south  Metal4  ``reg_req``        1     2004.00
+south  Metal4  ``reg_rdata``      32    2004.96 to 2034.72
 south  Metal4  ``reg_ack``        1     2039.52
-south  Metal4  ``scan_out``       16    2169.12 to 2248.80
 west   Metal3  ``dl_west_data``   192   33.60 to 113.82
 west   Metal3  ``dl_west_valid``  1     114.24
 east   Metal3  ``dl_east_data``   192   33.60 to 113.82
@@ -121,33 +103,32 @@ own clocks ahead of the registers:
 =======  ========  =========  ==========================  =========  ========
 corner   clock     registers  insertion min, mean, max    skew (ns)  at ports
 =======  ========  =========  ==========================  =========  ========
-slow     clk       26,873     2.400, 2.560, 2.724 ns      0.324      569
-slow     clk_reg   339        1.020, 1.070, 1.107 ns      0.088      180
-slow     macros    16 pins    1.140, 1.329, 1.633 ns      0.494
-fast     clk       26,873     1.050, 1.102, 1.177 ns      0.127      569
-fast     clk_reg   339        0.428, 0.464, 0.491 ns      0.063      180
-fast     macros    16 pins    0.491, 0.595, 0.713 ns      0.222
+slow     clk       26,874     1.817, 1.938, 2.115 ns      0.298      571
+slow     clk_reg   339        1.329, 1.392, 1.444 ns      0.115      179
+slow     macros    16 pins    1.110, 1.293, 1.556 ns      0.446
+fast     clk       26,874     0.808, 0.857, 0.952 ns      0.144      571
+fast     clk_reg   339        0.581, 0.612, 0.660 ns      0.079      179
+fast     macros    16 pins    0.496, 0.578, 0.682 ns      0.186
 =======  ========  =========  ==========================  =========  ========
 
-Sign-off's clock check gives the mean arrival of ``clk`` as 2.750 ns at the
-slow corner, 1.718 ns at the typical one and 1.130 ns at the fast one, with
-every register at a port within 0.188, 0.117 and 0.101 ns of it, and
-``clk_reg``'s as 1.128, 0.715 and 0.475 ns, within 0.084 ns.
+Sign-off's clock check gives the mean arrival of ``clk`` as 2.094 ns at the
+slow corner, 1.333 ns at the typical one and 0.901 ns at the fast one, with
+every register at a port within 0.138, 0.113 and 0.098 ns of it, and
+``clk_reg``'s as 1.460, 0.935 and 0.641 ns, within 0.097, 0.076 and
+0.063 ns.
 
-Every flop is a scan flop, 27,212 in all. Chains 0 to 14 hold 1,791 or 1,792
+Every flop is a scan flop, 27,213 in all. Chains 0 to 14 hold 1,791 or 1,792
 flops on ``clk``, and chain 15 the register port's 339 on ``clk_reg``. A shift
 through every chain of the final netlist passed (``make scan-sim``).
 
-In that run the block met setup by 0.719 ns at the slow corner (the
-reciprocal unit's denominator) and hold by 0.073 ns at the fast corner, and
-shift mode by 5.636 ns and 0.073 ns. The workload drew 140.3 mW in
-functional mode at the typical corner, and the static drop was 7.25 mV
-(0.60% of 1.2 V), with the supply fed at both ends of all 43 straps of each
-net. Rev B adds 159 cells (one AND gate on each of the 32
-iterate bits of each lane, 20 enable buffers and 11 delay cells that keep the
-scan chains ungated) and moves none; sign-off proved its routed
-netlist equal to rev B's synthesis, and the equivalence check proved it equal
-to its patched RTL.
+The block met setup by 0.561 ns at the slow corner (the response buffer's
+read) and hold by 0.054 ns at the fast corner, and shift mode by 5.677 ns and
+0.054 ns. The workload drew 140.0 mW in functional mode at the typical corner,
+and the static drop was 6.80 mV (0.57% of 1.2 V), with the supply fed at both
+ends of all 43 straps of each net. Rev B adds, removes and moves no cell and
+connects 161 spares (see Rev B). Sign-off proved its routed netlist equal to
+rev B's synthesis, and the equivalence check proved it equal to its patched
+RTL.
 
 Ports and edges
 ---------------
@@ -173,12 +154,12 @@ south  test              ``scan_en``, ``test_mode``, ``scan_in[15:0]``,      bot
                          ``scan_out[15:0]``
 =====  ================  ==================================================  ========  ==========
 
-The table below gives the 608 signal pins as they stand in the LEF view of the
-release sign-off run. Rev B's LEF is the same file. Positions are pin
-centres in um along the edge, measured from the south-west corner, so they are
-x on the north and south edges and y on the west and east edges. The table is
-generated by ``make pin-table`` from the hand-off LEF and should be replaced by
-that command's output rather than edited.
+The table below gives the 608 signal pins as they stand in the hand-off LEF.
+Rev B's LEF is the same file. Positions are pin centres in um along the edge,
+measured from the south-west corner, so they are x on the north and south
+edges and y on the west and east edges. The table is generated by ``make
+pin-table`` from the hand-off LEF and should be replaced by that command's
+output rather than edited.
 
 =====  ======  =================  ====  ==================
 edge   layer   port               pins  span (um)
@@ -215,11 +196,11 @@ response macros. On the south edge the output link lies just west of the middle
 (1,343 um) and the register port east of it, with ``clk``, ``rst_n``,
 ``scan_en`` and ``test_mode`` between them. The scan ports are spread along the
 south edge below the ends of their chains. Every signal pin is frozen where
-release 1.0 placed it, and release 1.1 places them from that list, so the pin
-table below holds for both releases. The pass-through pins sit one track
-(0.42 um) apart, each bit at the same height on the west and east edges, so the
-chip can run the downlink straight across. The link formats, the registers and
-the behaviour at every port are given in the interface specification.
+release 1.0 placed it, and the layout places the pins from that list. The
+pass-through pins sit one track (0.42 um) apart, each bit at the same height on
+the west and east edges, so the chip can run the downlink straight across. The
+link formats, the registers and the behaviour at every port are given in the
+interface specification.
 
 Clocks
 ------
@@ -231,41 +212,40 @@ them. In shift mode both run at 25 MHz (40.0 ns).
 The chip balances its own trees at the links and the pass-through against the
 block's insertion delay to the registers at the ports. The Liberty view already
 includes that delay in every port arc and gives the tree as clock-tree-path arcs
-on ``clk`` and ``clk_reg``. ``make clock-skew`` measured the following in the
-release sign-off run. Its arrivals lie midway between the early and
-late arrival on the nominal extraction, and "at ports" are the registers with a
-timed path to a port.
+on ``clk`` and ``clk_reg``. ``make clock-skew`` measured the following. Its
+arrivals lie midway between the early and late arrival on the nominal
+extraction, and "at ports" are the registers with a timed path to a port.
 
 ======  =======  =========  =========================  =========  ========  =====================
 corner  clock    registers  insertion min, mean, max   skew (ns)  at ports  at ports, off the mean
 ======  =======  =========  =========================  =========  ========  =====================
-slow    clk      16,522     1.674, 1.797, 1.957 ns     0.282      566       -0.101 to +0.142 ns
-slow    clk_reg  339        0.758, 0.781, 0.822 ns     0.064      179       -0.022 to +0.041 ns
-fast    clk      16,522     0.751, 0.798, 0.851 ns     0.100      566       -0.036 to +0.051 ns
-fast    clk_reg  339        0.326, 0.336, 0.353 ns     0.028      179       -0.010 to +0.018 ns
+slow    clk      16,523     1.795, 1.919, 2.067 ns     0.273      568       -0.092 to +0.054 ns
+slow    clk_reg  339        0.950, 0.981, 1.024 ns     0.074      179       -0.030 to +0.044 ns
+fast    clk      16,523     0.788, 0.840, 0.913 ns     0.125      568       -0.036 to +0.036 ns
+fast    clk_reg  339        0.409, 0.420, 0.448 ns     0.039      179       -0.011 to +0.028 ns
 ======  =======  =========  =========================  =========  ========  =====================
 
-Sign-off's clock check in the same run gives the mean arrival at every corner
-and the largest distance of a register at a port from that mean, which it holds
-to 3% of the period. Its arrivals are 0.03 to 0.13 ns above the first table's,
-which is about the 5% late derate and, at the slow corner, the larger
-capacitance of sign-off's extraction. The port budgets in the hand-off SDC
-count from the register nearest the mean (see Hand-off views).
+Sign-off's clock check gives the mean arrival at every corner and the largest
+distance of a register at a port from that mean, which it holds to 3% of the
+period or 0.5 ns, whichever is larger. Its arrivals are 0.01 to 0.14 ns above
+the first table's, which is about the 5% late derate and, at the slow corner,
+the larger capacitance of sign-off's extraction. The port budgets in the
+hand-off SDC count from the register nearest the mean (see Hand-off views).
 
 ==================  =================  =================  ===================  ===================
 corner              clk, mean arrival  clk, at ports      clk_reg, mean        clk_reg, at ports
 ==================  =================  =================  ===================  ===================
-slow, 1.08 V 125 C  1.922 ns           within 0.152 ns    0.815 ns             within 0.049 ns
-typical, 1.20 V     1.231 ns           within 0.079 ns    0.517 ns             within 0.027 ns
-fast, 1.32 V        0.838 ns           within 0.041 ns    0.344 ns             within 0.029 ns
+slow, 1.08 V 125 C  2.057 ns           within 0.072 ns    1.030 ns             within 0.054 ns
+typical, 1.20 V     1.308 ns           within 0.049 ns    0.650 ns             within 0.041 ns
+fast, 1.32 V        0.877 ns           within 0.033 ns    0.427 ns             within 0.042 ns
 ==================  =================  =================  ===================  ===================
 
-Sign-off's skew figure for that run was 0.280 ns, and the clock slew at the
-typical corner was at most 67.3 ps (limit 150 ps). Rev B keeps the base
-revision's clock tree, and its sign-off run gave the same figures within 1 ps.
-The SRAMs' clock pins are fed from a branch of their own about 0.8 ns ahead of
-the registers (0.969 to 1.022 ns at slow, from ``make clock-skew`` in the same
-run), which the specification explains in its section Clocks, resets and scan.
+Sign-off's skew figure is 0.287 ns, and the clock slew at the typical corner
+is at most 65.7 ps (limit 150 ps). Rev B keeps the base revision's clock tree,
+and its sign-off gave the same figures within 2 ps. The SRAMs' clock pins are
+fed from a branch of their own about 0.9 ns ahead of the registers (1.001 to
+1.036 ns at slow, from ``make clock-skew``), which the specification explains
+in its section Clocks, resets and scan.
 
 Resets and start-up
 -------------------
@@ -297,10 +277,9 @@ At power-up the chip goes through these steps:
 
 The ID register reads 0x4A440002 (LANES = 2 in bits [3:0]). The pass-through
 stages have no reset, so ``dl_east_data`` and ``dl_east_valid`` are unknown
-until the second rising edge of ``clk`` after the west side is driven. In the
-release sign-off run a simulation of the routed netlist from unknown
-state found ``fe_ready``, ``dm_valid`` and ``reg_ack`` known after reset in all
-202 samples.
+until the second rising edge of ``clk`` after the west side is driven. In this
+run a simulation of the routed netlist from unknown state found ``fe_ready``,
+``dm_valid`` and ``reg_ack`` known after reset in all 202 samples.
 
 Either reset may be used alone at any time. ``rst_n`` alone loses the records
 in flight on both links and leaves the downlink running. Carrier-sectors whose
@@ -338,18 +317,17 @@ and counted.
 Scan
 ----
 
-Every flop is a scan flop, 16,861 in all. Chain ``i`` runs from ``scan_in[i]``
+Every flop is a scan flop, 16,862 in all. Chain ``i`` runs from ``scan_in[i]``
 to ``scan_out[i]``, stays within one clock domain and inverts nowhere. The
-lengths below were read from the routed netlist by ``make scan-sim`` in the
-release sign-off run, where a shift through every chain passed. Rev
-B's hand-off netlist, built from that run's layout, has the same chains in the
-same order.
+lengths below were read from the routed netlist by ``make scan-sim``, where a
+shift through every chain passed. Rev B's hand-off netlist has the same chains
+in the same order.
 
 =========  ========  =================
 chains     clock     flops each
 =========  ========  =================
-0 to 12    clk       1,102 (even chains) and 1,101 (odd)
-13, 14     clk       1,101
+0, 1       clk       1,102
+2 to 14    clk       1,101 (even chains) and 1,102 (odd)
 15         clk_reg   339
 =========  ========  =================
 
@@ -379,11 +357,19 @@ setting                     value
 functional ports            their functional budgets, so that every path stays timed
 ==========================  ============================================================
 
-In the release sign-off run shift mode kept 5.664 ns of setup slack
-at the slow corner and 0.075 ns of hold slack at the fast corner. ``scan_en``
-and ``test_mode`` each load the chip with one cell input, that of the buffer
-beside the pin. At placement of the two-lane block the two pins carried 12.6 fF
-and 8.0 fF at the slow corner (run record *Weak drivers after repair*).
+Shift mode kept 5.479 ns of setup slack at the slow corner and 0.080 ns of
+hold slack at the fast corner. ``scan_en`` and ``test_mode`` each load the
+chip with one cell input, that of the buffer beside the pin, and its wire. The
+hand-off Liberty views give them these pin capacitances:
+
+===============  ==========  ========  ========  ========
+pin              lanes       slow      typical   fast
+===============  ==========  ========  ========  ========
+``scan_en``      two         11.6 fF   11.7 fF   12.0 fF
+``scan_en``      four        11.5 fF   11.7 fF   12.0 fF
+``test_mode``    two         6.7 fF    6.6 fF    6.5 fF
+``test_mode``    four        7.2 fF    7.1 fF    6.9 fF
+===============  ==========  ========  ========  ========
 
 Power
 -----
@@ -403,26 +389,26 @@ VSS  TopMetal1  35      2.20        75.60       33.76 to 2604.16  22.05 to 1674.
 Static IR drop adds up across the levels. The specification allows the block
 3% per rail (32.4 mV at 1.08 V) from its TopMetal1 pins to any cell or macro
 pin. Sign-off computed the drop with ideal supplies at both ends of every strap
-(70 points per net), at the workload's power of 81.1 mW in functional mode at
+(70 points per net), at the workload's power of 81.7 mW in functional mode at
 the typical corner.
 
 ====  =========================  =========================  ===========================
 net   base revision              rev B                      left of 32.4 mV, worse of two
 ====  =========================  =========================  ===========================
-VDD   4.81 mV (0.401% of 1.2 V)  4.81 mV (0.401% of 1.2 V)  27.59 mV
-VSS   4.74 mV (0.395% of 1.2 V)  4.74 mV (0.395% of 1.2 V)  27.66 mV
+VDD   4.59 mV (0.382% of 1.2 V)  4.59 mV (0.382% of 1.2 V)  27.81 mV
+VSS   4.48 mV (0.373% of 1.2 V)  4.48 mV (0.373% of 1.2 V)  27.92 mV
 ====  =========================  =========================  ===========================
 
 If the chip holds the whole path from its supply to the block's cells to 3% per
-rail, its own grid may therefore drop about 27.5 mV on each rail up to the
+rail, its own grid may therefore drop about 27.8 mV on each rail up to the
 block's TopMetal1 pins. The block's figure holds every strap at the supply at
 both of its ends, so the chip's TopMetal2 straps should connect to all 35
 straps of each net, near the north and south edges or more often.
 
 The grid's DC current density stays well inside the kit's limits
 (``make current-density``, on the same analysis). The rails carry the highest
-load, 22% of the Metal1 limit, and no other layer exceeds 15%. The largest
-current in a TopMetal1 strap is 1.6 mA, next to its feed points, so each
+load, 19% of the Metal1 limit, and no other layer exceeds 15%. The largest
+current in a TopMetal1 strap is 1.5 mA, next to its feed points, so each
 connection from the chip's TopMetal2 carries far less than the 10 mA that the
 kit allows a single TopVia2 cut.
 
@@ -430,9 +416,9 @@ Layers
 ------
 
 Signals and clocks are routed on Metal2 to Metal5, and Metal1 is used inside
-the cells and for the rails. Sign-off's routing check in the release sign-off
-run found no signal wire on Metal1 or above Metal5. The grid uses Metal1,
-Metal5 (east-west straps over the SRAMs) and TopMetal1. The LEF obstructs Metal1 to TopMetal1 over the whole
+the cells and for the rails. Sign-off's routing check found no signal wire on
+Metal1 or above Metal5. The grid uses Metal1, Metal5 (east-west straps over the
+SRAMs) and TopMetal1. The LEF obstructs Metal1 to TopMetal1 over the whole
 outline, so TopMetal2 is left to the chip, and the chip may route over the block
 on TopMetal2 only. The chip's TopMetal2 straps connect to the block's TopMetal1
 supply pins from above through TopVia2.
@@ -499,16 +485,16 @@ database. In every sweep the write-back forces the iterate of a code whose mask
 copy bit is 0 to zero before it reaches the store and the window. The output
 flag is unchanged (see the specification, section Sweeps).
 
-Since release 2.1 the change is made in metal alone. The base revision carries
-spare cells (specification, section Spare cells): a write-back group at each
-lane's write-back registers and a reserve of one gate of each kind every
-190 um. Rev B connects spares and routes them on Metal1 to Metal5, and adds,
-removes, moves and resizes no cell, fill included. Each iterate bit takes a
-spare AND2, each lane's enable a tree of spare buffers with spare repeaters
-on its long legs, and a scan input behind a hold buffer that also feeds
-functional loads takes a spare delay cell or inverter of its own, so the
-chains stay the base revision's. A tie net whose spares were all taken stays
-on its tie cell with no load.
+The change is made in metal alone. The base revision carries spare cells
+(specification, section Spare cells): a write-back group at each lane's
+write-back registers and a reserve of one gate of each kind every 190 um.
+Rev B connects spares and routes them on Metal1 to Metal5, and adds, removes,
+moves and resizes no cell, fill included. Each iterate bit takes a spare AND2,
+each lane's enable a tree of spare buffers with spare repeaters on its long
+legs, and a scan input behind a hold buffer that also feeds functional loads
+takes a spare delay cell or inverter of its own, so the chains stay the base
+revision's. A tie net whose spares were all taken stays on its tie cell with
+no load.
 
 A chip whose base masks are cut with the base revision makes rev B with new
 masks for these layers only:
@@ -521,22 +507,22 @@ four        Metal2 to Metal5, Via1 to Via4    every other layer
 ==========  ================================  =================
 
 ``make mask-xor`` gives the list from the two revisions' GDS, and fails when
-a layer below Metal1 differs. The spares that rev B uses and leaves, from
-``make check-spares-revb`` on the layouts of commit 01c3e55:
+a layer below Metal1 differs. The spares that rev B uses, of those in each
+region (``make check-spares-revb``):
 
 =============  =============  =============  =============  =============
 region         AND2           buffer         delay cell     inverter
 =============  =============  =============  =============  =============
 two lanes
-lane 0         31 of 64       4 of 10        0 of 16        0 of 8
-lane 1         32 of 64       4 of 10        1 of 16        0 of 8
-reserve        1 of 120       8 of 120       0 of 120       0 of 120
+lane 0         29 of 64       3 of 10        0 of 16        0 of 8
+lane 1         31 of 64       4 of 10        7 of 16        0 of 8
+reserve        4 of 120       10 of 120      5 of 120       0 of 120
 four lanes
-lane 0         32 of 64       4 of 10        2 of 16        0 of 8
-lane 1         32 of 64       4 of 10        6 of 16        0 of 8
-lane 2         32 of 64       4 of 10        1 of 16        0 of 8
-lane 3         28 of 64       3 of 10        0 of 16        0 of 8
-reserve        4 of 161       15 of 161      2 of 161       2 of 161
+lane 0         31 of 64       4 of 10        0 of 16        0 of 8
+lane 1         31 of 64       4 of 10        1 of 16        0 of 8
+lane 2         31 of 64       4 of 10        1 of 16        0 of 8
+lane 3         31 of 64       4 of 10        0 of 16        0 of 8
+reserve        4 of 161       13 of 161      2 of 161       0 of 161
 =============  =============  =============  =============  =============
 
 No NAND2, NOR2, OR2, MUX2 or diode was used, and every group keeps all of
@@ -544,30 +530,26 @@ those (2 each and 8 diodes in a write-back group, one each in a reserve
 group). A lane's leftover AND2 come from the reserve where an iterate register
 stands nearer a reserve group than its own group.
 
-The two-lane views of the two revisions, as ``make signoff`` built them from
-commit 01c3e55, compare as follows.
+The two-lane views of the two revisions compare as follows.
 
 =======  ======================================================================
 view     rev B against the base revision
 =======  ======================================================================
 LEF      identical, byte for byte
-Liberty  the same 1,214 arcs on the same 608 pins at each corner, with values
+Liberty  the same 1,210 arcs on the same 608 pins at each corner, with values
          of their own
-netlist  the same 232,781 instances with the same cells (fill included); the
+netlist  the same 232,108 instances with the same cells (fill included); the
          used spares' pins on the change's nets
-SPEF     71 more nets (104,768 against 104,697), and new values on the
+SPEF     84 more nets (103,054 against 102,970), and new values on the
          rerouted nets
 GDS      the masks in the table above
 SDC      the same constraints, with another reference pin for the port
-         budgets
+         budgets on ``clk``
 =======  ======================================================================
 
 A chip that moves from the base revision to rev B therefore keeps its
 floorplan, base masks and supply connections and replaces the GDS, netlist,
-SPEF, Liberty and SDC views. Rev B of releases 1.0 to 2.0 added cells (74 to
-159) and needed a full mask set; rev B of releases 1.0 and 1.1 also cut its
-scan chains in shift mode while ``wb_active`` was 0, a fault that the views of
-those releases carry.
+SPEF, Liberty and SDC views.
 
 What was not checked
 --------------------
@@ -578,11 +560,10 @@ What was not checked
   carries the coupling capacitances for a chip-level analysis.
 * Dynamic drop. Only the static drop was computed.
 * Metal density. The block has no metal fill, and the density rules were not
-  run, so fill is left to the chip. The signing runs also left out the kit's
-  extra DRC rules, which passed with no marker in a separate run on the same
-  layouts of both revisions (``make drc-extra``; for release 2.0, 862 rules on
-  the GDS of all four levels of commit 7b9c8fd). The SRAMs are black boxes to
-  DRC and LVS.
+  run, so fill is left to the chip. The SRAMs are black boxes to DRC and LVS.
+* The kit's extra DRC rules. Sign-off leaves them out, and they have not run
+  on these layouts (``make drc-extra``). The strict antenna deck runs inside
+  ``make signoff`` and passed at every level.
 * A capture mode. The constraints cover functional operation and scan shift.
   A capture cycle with ``test_mode`` = 1 and ``scan_en`` = 0 has no mode of its
   own.

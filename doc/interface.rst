@@ -84,7 +84,9 @@ Record rules (every dropped record is counted in DROPS):
   dropped. An ``fe_sop`` inside a record ends that record as malformed and
   starts a new one.
 * Records for a carrier-sector at or above ``2 x LANES``, and headers of an
-  unknown kind, are accepted and dropped with their payload.
+  unknown kind, are accepted and dropped with their payload. A dropped
+  response or field record ends after its 248 or 176 payload beats, and a
+  record of unknown kind at the next ``fe_sop``.
 * Responses are taken only as a complete set, antennas 0 to 7 of one
   carrier-sector in order. Antenna 0 starts a set. Any other response record
   for a carrier-sector below ``2 x LANES`` that is not the next antenna of the
