@@ -61,6 +61,12 @@ floorplan and utilization, clock skew, current density, and the strict
 antenna deck on the GDS of all four levels (run record "Port mends and new
 layouts").
 
+CI (`.ci/run`, fresh clone of commit a9a879e, empty HOME, alone on the
+machine) passed both lane counts in 1,034 s. On commit f443689 it had failed
+the routed-layout check at both lane counts, which took the unread
+`reg_addr[1:0]` for unconstrained endpoints; commit a9a879e mends the check
+(run record "Port mends and new layouts").
+
 Rev B adds, removes, moves and resizes no cell at either lane count
 (sign-off's frozen figures and goals), keeps `base_layers` and `placement`,
 and changes only Metal2 to Metal5 and Via1 to Via4 (`make mask-xor`). The
