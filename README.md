@@ -37,11 +37,11 @@ and two faults at the ports were mended in the RTL: an address with bits
 [1:0] set acted as unmapped, and a run of payload beats outside a record was
 not counted in DROPS (run record "Port mends and new layouts"). The mend adds
 a flop to the input unit, so every level was laid out again from the same
-floorplan, pins, grid and flow, and rev B was made again on the new base in
-metal alone. The release bars have not run on this state.
+floorplan, grid and flow (the two-lane pins frozen, the four-lane pins placed
+again), and rev B was made again on the new base in metal alone. The release bars have not run on this state.
 
 `make signoff SIGNOFF_ARGS=--record` ran on commit f443689 from a fresh
-clone with an empty build folder (10,086 s, the last hour beside a CI run), which also renewed
+clone with an empty build folder (10,086 s, the last fifteen minutes beside a CI run), which also renewed
 sign-off's record of figures (`runs/signoff.csv`), since new layouts move
 area, power and slack at every level. Sign-off passed at all four levels:
 
