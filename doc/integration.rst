@@ -561,8 +561,10 @@ What was not checked
 * Dynamic drop. Only the static drop was computed.
 * Metal density. The block has no metal fill, and the density rules were not
   run, so fill is left to the chip. The SRAMs are black boxes to DRC and LVS.
-* The kit's extra DRC rules. Sign-off leaves them out, and they have not run
-  on these layouts (``make drc-extra``). The strict antenna deck runs inside
+* The kit's extra DRC rules at four lanes. Sign-off leaves them out. At two
+  lanes they passed with no marker on both revisions of these layouts in a
+  run of their own (``make drc-extra``); at four lanes they have not run on
+  these layouts. The strict antenna deck runs inside
   ``make signoff`` and passed at every level.
 * A capture mode. The constraints cover functional operation and scan shift.
   A capture cycle with ``test_mode`` = 1 and ``scan_en`` = 0 has no mode of its

@@ -78,3 +78,4 @@ port mends f443689 two lanes,Port mends and new layouts,2,sign-off,0.691,0.000,0
 port mends f443689 two lanes rev B,Port mends and new layouts,2,sign-off,0.690,0.000,0.080,,0,4558869
 port mends f443689 four lanes,Port mends and new layouts,4,sign-off,0.561,0.000,0.054,,0,6794986
 port mends f443689 four lanes rev B,Port mends and new layouts,4,sign-off,0.561,0.000,0.054,,0,6794986
+port mends f443689 two lanes extra DRC,Port mends and new layouts,2,extra DRC rules,,,,,0,4558869

@@ -91,7 +91,7 @@ utilization` and `make check-spares` in it.
 | static IR drop | 3% per rail | 0.57% (6.80 mV) | 0.38% (4.59 mV) |
 | power on the workload (typical) | for the chip | 140.0 mW | 81.7 mW |
 | full scan and clock gating | required | 27,213 scan flops in 16 chains | 16,862 in 16 chains |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation, strict deck clean; the kit's extra rules not run on this layout | 0 markers, LVS clean, no antenna violation, strict deck clean; the kit's extra rules not run on this layout |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation, strict deck clean; the kit's extra rules not run on this layout | 0 markers (the kit's extra rules too), LVS clean, no antenna violation, strict deck clean |
 | clock insertion and skew (slow) | for the chip | mean 1.938 ns, skew 0.298 ns | mean 1.919 ns, skew 0.273 ns |
 | bench | coverage and mutant bars | 98.8% lines, 97.4% branches; mutants 93% all, 95% control | 98.8% lines, 97.4% branches; mutants 93% all, 85% control |
 | rev B | in metal, proved | 0 cells added, removed, moved or resized; 161 spares used; masks Metal2 to Metal5, Via1 to Via4; proved by sign-off and by the equivalence check against the RTL | 0 cells added, removed, moved or resized; 93 spares used; masks Metal2 to Metal5, Via1 to Via4; proved by sign-off and by the equivalence check against the RTL |
@@ -102,9 +102,10 @@ release 1.0 from commit 13fba59; their figures are in the run records
 
 ## Open items and what is not checked
 
-- `make release`, and the kit's extra DRC rules (`make drc-extra`), have not
-  run on these layouts. The strict antenna deck ran inside `make signoff` at
-  all four levels.
+- `make release` has not run on these layouts, nor the kit's extra DRC rules
+  (`make drc-extra`) at four lanes. At two lanes they passed on both
+  revisions of the run's layouts (4,483 s, alone). The strict antenna deck ran
+  inside `make signoff` at all four levels.
 - The plan's fix for ties left the tie cell of a tie net that rev B empties
   unconnected. Sign-off counts such a cell as removed (8 at two lanes in the
   first trial), against rev B's target of none, so the ECO keeps the emptied
