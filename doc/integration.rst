@@ -134,8 +134,9 @@ Ports and edges
 ---------------
 
 The budget is the part of the cycle that the chip may spend outside the block,
-as an input or output delay in functional mode. Every port but the clocks has a
-buffer beside its pin inside the block.
+as an input or output delay in functional mode. Every port but the clocks and
+``reg_addr[1:0]``, which no logic reads, has a buffer beside its pin inside the
+block.
 
 =====  ================  ==================================================  ========  ==========
 edge   interface         ports                                               clock     budget

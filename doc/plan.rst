@@ -846,7 +846,8 @@ pins on Metal3 at the same height on the west and east edges, one track
 Nothing pulls the two register stages toward the edges, because every place on
 the line between the pins gives the same wire length, so each stage is kept in
 a pocket at its end of the band for the first placements. Every functional
-port of the block has a buffer, which also gives hold repair a cell to work on
+port but ``reg_addr[1:0]``, which no logic reads, has a buffer, which also gives
+hold repair a cell to work on
 at the pass-through inputs. ``scan_en`` and ``test_mode`` each drive one
 buffer placed beside the pin (``sg13g2_buf_8`` and ``sg13g2_buf_4``), which
 drives the rest, so that each pin loads the chip with one cell input. The
