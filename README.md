@@ -32,13 +32,13 @@ band: output unit, register port and the pass-through). It is made by
 
 Release 2.0 (commit 7b9c8fd) is the released block. Since then the base
 revision carries spare cells at both lane counts and rev B is made on them in
-metal alone (specification, sections "Spare cells" and "Rev B in metal"),
-and two faults at the ports were mended in the RTL: an address with bits
-[1:0] set acted as unmapped, and a run of payload beats outside a record was
-not counted in DROPS (run record "Port mends and new layouts"). The mend adds
-a flop to the input unit, so every level was laid out again from the same
-floorplan, grid and flow (the two-lane pins frozen, the four-lane pins placed
-again), and rev B was made again on the new base in metal alone. The release bars have not run on this state.
+metal alone (specification, sections "Spare cells" and "Rev B in metal").
+The register port ignores address bits [1:0], and the input unit counts a run
+of payload beats outside a record once in DROPS (run record "Port mends and new
+layouts"); that RTL has one flop more than release 2.0's, so every level is
+laid out again from the same floorplan, grid and flow (the two-lane pins
+frozen, the four-lane pins placed again), and rev B is made on the new base
+in metal alone. The release bars have not run on this state.
 
 `make signoff SIGNOFF_ARGS=--record` ran on commit f443689 from a fresh
 clone with an empty build folder (10,086 s, the last fifteen minutes beside a CI run), which also renewed
@@ -62,10 +62,7 @@ antenna deck on the GDS of all four levels (run record "Port mends and new
 layouts").
 
 CI (`.ci/run`, fresh clone of commit a9a879e, empty HOME, alone on the
-machine) passed both lane counts in 1,034 s. On commit f443689 it had failed
-the routed-layout check at both lane counts, which took the unread
-`reg_addr[1:0]` for unconstrained endpoints; commit a9a879e mends the check
-(run record "Port mends and new layouts").
+machine) passed both lane counts in 1,034 s.
 
 Rev B adds, removes, moves and resizes no cell at either lane count
 (sign-off's frozen figures and goals), keeps `base_layers` and `placement`,
@@ -136,23 +133,26 @@ release 1.0 from commit 13fba59; their figures are in the run records
 ## RTL freeze
 
 The RTL was first frozen at commit 5a7a0a3, with the outline 2686.08 x
-1697.22 um. It was changed for the lane area recovery (commit d5813e9),
-because at release 1.0's lane area four lanes did not fit the chip's 7 mm2,
-and since then only so that the top's `LANES` default comes from the define
-`JD_LANES` (commit b950fcd), which builds the same RTL at four lanes. The
-four-lane outline, 3,280.32 x 2,071.44 um, was fixed from that RTL at 60%.
-The last change (commit fb17c0a) moves each lane MAC's four multiplications
-into a module of their own, `jd_lane_cmul`, with the product registers left
-in the MAC under their names. Its reason is sign-off's equivalence report of
-four-lane rev B, which left 134 product registers undecided because rev B's
-synthesis built six product arrays unlike the base revision's; synthesis now
-builds that module apart and alike in both revisions (run record "Products
-built apart"). Commit a0d990e mends two faults at the ports that the bench
-showed once it tested them: the register port now ignores address bits
-[1:0], and the input unit counts a run of payload beats outside a record
-once and ends a record dropped at its header after its payload (run record
-"Port mends and new layouts"). A later RTL change needs a reason from a report, a review or a
-failing test, and the change order lives in `eco/` as a patch.
+1697.22 um. It has changed four times since, each for a reason:
+
+- commit d5813e9, the lane area recovery, because at release 1.0's lane area
+  four lanes did not fit the chip's 7 mm2;
+- commit b950fcd, so that the top's `LANES` default comes from the define
+  `JD_LANES`, which builds the same RTL at four lanes; the four-lane outline,
+  3,280.32 x 2,071.44 um, was fixed from that RTL at 60%;
+- commit fb17c0a, which moves each lane MAC's four multiplications into a
+  module of their own, `jd_lane_cmul`, with the product registers left in the
+  MAC under their names, because sign-off's equivalence report of four-lane
+  rev B left 134 product registers undecided when rev B's synthesis built six
+  product arrays unlike the base revision's; synthesis builds that module
+  apart and alike in both revisions (run record "Products built apart");
+- commit a0d990e, which mends two faults at the ports: the register port
+  ignores address bits [1:0], and the input unit counts a run of payload
+  beats outside a record once and ends a record dropped at its header after
+  its payload (run record "Port mends and new layouts").
+
+A later RTL change needs a reason from a report, a review or a failing test,
+and the change order lives in `eco/` as a patch.
 
 ## Using the repository
 
